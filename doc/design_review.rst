@@ -1,0 +1,181 @@
+Finch-DEC design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the statement of work and the plan. Each row below is a
+fault they could show with a concrete case, the fix now in the specification,
+and the bench run or flow run that covers it. Rows 16 to 20 come from a second
+review of the plan. The status column says what has been run so far.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 64x4 surface frame after frame. Row 0 always lands in tiles 0 and 1,
+       so pipe 0 can take frame f+2's block 0 while pair 0 still holds frame
+       f+1's row 0 when blocks carry only the row parity. Pixels 0 to 15 are
+       overwritten and the pair never completes.
+     - serious
+     - Blocks carry a row number, and each pair records its owner and the row
+       it collects. A pipe writes only into a pair that the writer owns for
+       that row.
+     - bench run ``small_frames``
+   * - 2
+     - One late block row at width 3,840 leaves 16 late entries in the output
+       FIFO. An output stage that counts width/2 pops stays 32 pixels late on
+       every later line and sees no further underflow. A pclk reset alone or a
+       width change slips it the same way.
+     - serious
+     - Each FIFO entry carries first-of-frame, first-of-line and last-of-line
+       markers. After an underflow the output stage drops entries up to a
+       resync marker and then to the next frame's first entry, and the reader
+       skips the rest of its frame.
+     - bench run ``underflow``
+   * - 3
+     - Power-up in low rate with dpll_clk stopped. The dpll leg's enable flops
+       cannot be reset by a synchronized reset, so dclk may never start, and
+       resetting the fclk leg straight to enabled can give a 100 ps low phase.
+     - serious
+     - ``ahb_hresetn`` clears both legs' flip-flops asynchronously, and the
+       fclk leg opens only through the handshake after release.
+     - clock-switching simulation with power-up and dpll_clk stopped;
+       four-state reset check with dpll_clk stopped
+   * - 4
+     - An AHB write in the first cycle after reset rises is sampled while the
+       slave is still in a two-flop synchronized reset, so the master sees it
+       complete and the register is not written.
+     - serious
+     - ``ahb_hresetn`` is released synchronously to fclk by the system, timed
+       as an AHB input and used directly by the slave. The interface
+       specification gives the first transfer after each reset.
+     - bench runs ``regs``, ``reset_ahb``, ``reset_dclk``, ``reset_pclk``
+   * - 5
+     - In low and shift modes dpll_clk (and in shift fclk) is not defined, so
+       the mux's leg flops are unclocked and their inputs unconstrained.
+     - serious
+     - fclk and dpll_clk are defined in every mode, and the unused leg is
+       stopped at its clock gate by commented case analysis.
+     - ``signoff run --early`` in every mode in CI
+   * - 6
+     - An insertion split of 30 + 80 + 240 ps has no margin, and an LVT tree
+       of this size measured about 300 ps here, giving about 410 ps against
+       350 ps.
+     - serious
+     - SLVT clock buffers and mux cells, M7 trunks with a non-default rule,
+       the test select merged into the mux's output gate, the mux at the
+       middle of the core, a split of 30 + 50 + 260 ps, and a trial clock tree
+       at the floorplan stage.
+     - trial clock tree after placement; clock script on the routed database
+   * - 7
+     - Clocking the macros 50 ps early covers only about 30 ps at FF, so hold
+       on about 2,450 macro inputs misses by up to 9 ps, and the offset uses
+       the whole skew budget.
+     - serious
+     - At most 30 ps of macro clock offset at SS, delay cells on macro inputs
+       in the pin channels, and about 4,000 hold cells in the size estimate.
+     - hold at FF in every mode in sign-off; clock script
+   * - 8
+     - The throughput goal of 2,000 pixels per 1,000 cycles equals the
+       ceiling, and a window that opens near a pair hand-back reads about
+       1,880.
+     - minor
+     - The window is 2,048 cycles starting 256 cycles after a row's first
+       line-buffer write, and is counted in hardware (PERF register).
+     - bench run ``workload``
+   * - 9
+     - The surface width never reaches pclk, so a pclk-side line count has no
+       source.
+     - minor
+     - The markers of row 2, and the pclk copy of the width of row 19.
+     - bench run ``underflow``
+   * - 10
+     - Width and height can reach dclk half-changed before dclk sees enable
+       fall.
+     - minor
+     - dclk copies them when its synchronized enable rises, writes are ignored
+       while enabled or still active, and status shows the decoder disabled
+       only after dclk and pclk acknowledge.
+     - bench run ``regs``
+   * - 11
+     - ``strm_ready`` stays high two or three fclk cycles after
+       ``dclk_rst_n`` asserts.
+     - minor
+     - The interface specification states the window, and beats taken in it
+       are flushed with the FIFO.
+     - bench run ``reset_dclk``
+   * - 12
+     - The pclk-to-dclk event toggles give a false event when one side resets
+       alone.
+     - minor
+     - The FIFO flush clears both ends of every event toggle.
+     - bench runs ``reset_pclk``, ``reset_dclk``
+   * - 13
+     - Macro area was taken from Liberty (23,140 um2). The LEF outlines give
+       23,468 um2 and 4,184 line-buffer pins.
+     - minor
+     - Corrected in the floorplan figures.
+     - floorplan check in CI
+   * - 14
+     - A cell ceiling of 100,000 lets a netlist far over the planned 50,000
+       pass.
+     - minor
+     - Kept, because synthesis settings alone move the count by half. The
+       project's own count holds the design to the planned size through
+       ``LANES``, and the die area joins the limits at RTL freeze.
+     - size record in the run table
+   * - 15
+     - A fallback of one row of eight line-buffer macros does not fit.
+     - minor
+     - Removed. The stacked columns fit any cell area above about 6,000 um2 at
+       an aspect of 2.0.
+     - floorplan check in CI
+   * - 16
+     - An AHB reset alone, asynchronous to dpll_clk, can cut a dclk pulse
+       short and leaves dclk state unreset. A synchronized enable that stays
+       1 through the reset means the new width is never copied, and a pair
+       waits forever for flushed blocks.
+     - serious
+     - ``ahb_hresetn`` also asserts the dclk domain reset asynchronously, and
+       that reset is released by a four-stage synchronizer only after the
+       fclk leg has restarted, clearing all dclk state and both FIFOs.
+     - bench run ``reset_ahb``; clock-switching simulation
+   * - 17
+     - After a system reset that also stops the PLL, the dpll leg's
+       synchronizers keep "dpll selected". The first dpll_clk edge after the
+       PLL restarts opens the leg next to the running fclk leg.
+     - serious
+     - ``ahb_hresetn`` asynchronously clears the dpll leg's synchronizers to
+       "dpll not selected" and "fclk leg off".
+     - clock-switching simulation with the PLL stopped through a reset
+   * - 18
+     - A row completed just as its first line strobe arrives: the output stage
+       flags underflow while the reader pushes a few entries of the new frame
+       before it hears of it. The next frame then starts with those entries,
+       eight pixels late, with no new underflow.
+     - serious
+     - On the underflow event the reader pushes a resync marker before
+       skipping, and the output stage drops through it before it looks for a
+       frame's first entry.
+     - bench run ``underflow`` (late row near the strobe)
+   * - 19
+     - A line that must be sent as zeros has no length, because the output
+       stage has no copy of the width.
+     - serious
+     - The width goes to pclk and is held while enabled. Every line strobe
+       gives exactly width/2 valid cycles, zeros where no data is ready, also
+       to complete a line cut by a dclk reset.
+     - bench runs ``underflow``, ``reset_dclk``
+   * - 20
+     - On a 16-pixel surface, rows 4 and 8 both carry tag 0 under row numbers
+       modulo 4, pass the pair's check together, and row 8 is shown in place
+       of row 4.
+     - serious
+     - Four-bit row numbers counted across frames in the tag and in each
+       pair's collecting register.
+     - bench run ``narrow``

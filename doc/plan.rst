@@ -1,0 +1,516 @@
+Finch-DEC specification
+=======================
+
+Finch-DEC is the layer decoder of a display controller. It takes one layer of a
+compressed ARGB8888 surface from the fetch unit, decodes it, and sends raster
+pixels to the blender at two pixels a cycle. Surfaces are coded lossy at a fixed
+4:1 ratio, so every block of 16x2 pixels takes exactly 256 bits and can be
+fetched and decoded on its own. The controller has four such decoders, one for
+each layer pipe. This document is the specification that the RTL, the reference
+model and the testbench are written from. The ports and registers are in the
+interface specification (Finch-DEC interface specification).
+
+The block is implemented flat in ASAP7 as one level, ``finch_dec``, with about
+50,000 placed instances, twelve SRAM macros and one dclk tree that runs at
+1.0 GHz from the display PLL or at 500 MHz from fclk.
+
+Data flow
+---------
+
+The fetch unit streams blocks on fclk as four 64-bit beats. An asynchronous FIFO
+takes them into the dclk domain, where the dispatcher hands whole blocks to
+eight parser lanes in strict rotation. A lane unpacks one coefficient a cycle
+into its half of a coefficient macro. Each pair of lanes shares one transform
+pipe, which dequantizes the coefficients, undoes the wavelet and the color
+transform, and writes the 32 pixels of the block into a four-slot line buffer.
+A reader turns completed block rows into lines and pushes two pixels a cycle
+into an asynchronous FIFO, from which the output stage sends each line on pclk
+a fixed four cycles after the blender's line strobe.
+
+.. table:: Units
+
+   =================  ==========  =====  ===============================================
+   Unit               Clock       Count  Work
+   =================  ==========  =====  ===============================================
+   Register file      fclk        1      AHB-Lite slave: control, width, height, status
+   Input FIFO         fclk, dclk  1      16 entries of 64 bits and a start-of-frame bit
+   Dispatcher         dclk        1      Counts beats into blocks, tags and deals them
+   Parser lane        dclk        8      Two block registers, one coefficient a cycle
+   Coefficient store  dclk        4      One 128x64 1R1W macro for each pair of lanes
+   Transform pipe     dclk        4      Dequantizer, inverse 5/3 lifting, inverse RCT
+   Line buffer        dclk        1      Write arbiter, pairs, reader, eight macros
+   Output FIFO        dclk, pclk  1      16 entries of 64 bits and three marker bits
+   Output stage       pclk        1      Line and frame strobes, fixed start
+   Clock and reset    all         1      dclk glitch-free mux, test muxes, resets
+   =================  ==========  =====  ===============================================
+
+A lane and its pipe form a tile. Tile t holds lanes 2t and 2t+1, coefficient
+macro t and pipe t. The parameter ``LANES`` (even, 6 to 12) sets the number of
+lanes, and tiles follow at two lanes a tile.
+
+Surface and stream
+------------------
+
+A surface is ``width`` pixels wide and ``height`` lines high, with width a
+multiple of 16 from 16 to 3,840 and height a multiple of 2 from 2 to 2,160. It
+is cut into block rows of two lines, and each block row into width/16 blocks. A
+frame is sent as its blocks in raster order (block row 0 from left to right,
+then block row 1, and so on), each block as four beats, beat 0 first. Beat b of
+a block carries bits 64b+63 down to 64b of the block.
+
+``strm_sof`` is 1 on the first beat of every frame. After a reset, or while the
+decoder is disabled, the dispatcher drops beats until it sees ``strm_sof``. It
+takes exactly (width/16)·(height/2)·4 beats as the frame, and ignores
+``strm_sof`` inside a frame. Beats after a frame's last beat and before the next
+``strm_sof`` are accepted and dropped.
+
+Block format
+------------
+
+A block holds a 20-bit header and then the payload, read from bit 0 upwards. A
+field of n bits at position p has its least significant bit at p.
+
+.. table:: Header
+
+   ======  =====  ============================================
+   Bits    Name   Meaning
+   ======  =====  ============================================
+   3:0     Q      quantizer level
+   7:4     P0     count prediction for plane 0 (A)
+   11:8    P1     count prediction for plane 1 (Y)
+   15:12   P2     count prediction for plane 2 (Cb)
+   19:16   P3     count prediction for plane 3 (Cr)
+   ======  =====  ============================================
+
+The payload holds the four planes in order A, Y, Cb, Cr. Each plane is 32
+coefficients in eight groups of four. A group is a prefix code that gives its
+count n (0 to 15), then four coefficients of n bits each in two's complement,
+least significant bit first. A count of zero means four zero coefficients and
+no payload bits. The prefix codes the count against a prediction, which is the
+count of the previous group of the same plane, and for group 0 the header's
+prediction for that plane. Bits are listed in stream order (lowest position
+first):
+
+.. table:: Prefix codes
+
+   ===============  ====  =========================================
+   Bits             Size  Count
+   ===============  ====  =========================================
+   0                1     prediction
+   1 0 s            3     prediction + 1 (s = 0) or - 1 (s = 1)
+   1 1 0 s          4     prediction + 2 (s = 0) or - 2 (s = 1)
+   1 1 1 c0..c3     7     c (c0 is the least significant bit)
+   ===============  ====  =========================================
+
+Counts are taken modulo 16, so a prediction of 15 with the code for +1 gives 0.
+The decoder reads bits past position 255 as zeros. Every 256-bit value is
+therefore a block that decodes to a defined image, and the RTL and the model
+agree on all of them, not only on blocks from the encoder.
+
+The encoder in the reference model takes the change modulo 16 and uses the
+shortest code, so the escape only for a change of more than 2 either way. It
+puts the first group's count into the header's prediction, tries Q = 0, 1, 2
+and so on and takes the first level at which the block fits in 256 bits, and
+fills the unused bits with zeros. At Q = 15 every coefficient of an 8-bit image
+quantizes to zero, so a level always exists. The count of a group is the smallest n for
+which every value v of the group lies in -2^(n-1) <= v < 2^(n-1) (n = 0 for four
+zeros), and quantized values are clamped to -16384..16383 so that 15 bits always
+suffice. Coefficients of 8-bit images stay below about 1,340 in magnitude, so
+encoder counts never exceed 12, and the clamp and the counts 13 to 15 only
+complete the format.
+
+Coefficient order
+~~~~~~~~~~~~~~~~~
+
+Within a plane, coefficient i (0 to 31) is i = 16v + j. v is the vertical band
+(0 low, 1 high) and j the position in the row after three horizontal levels,
+stored in place from coarse to fine:
+
+.. table:: Row positions and subbands
+
+   ========  =================  =====  ====================
+   j         Coefficients       h      bias (v = 0, v = 1)
+   ========  =================  =====  ====================
+   0, 1      s3[0], s3[1]       0      4, 3
+   2, 3      d3[0], d3[1]       1      3, 2
+   4 to 7    d2[0] to d2[3]     2      2, 1
+   8 to 15   d1[0] to d1[7]     3      1, 0
+   ========  =================  =====  ====================
+
+h numbers the subband within the line (0 for s3, 1 for d3, 2 for d2, 3 for
+d1), and bias = 4 - h - v. The subband shift is s = max(0, Q - bias). Group g of a plane holds coefficients
+4g to 4g+3.
+
+Arithmetic
+~~~~~~~~~~
+
+All coefficient and sample values are 16-bit two's complement. Every addition
+and subtraction that writes a value is taken modulo 2^16. A predictor term such
+as (a + b) >> 1 is formed exactly from its 16-bit operands and then shifted;
+>> is an arithmetic shift (floor division). For blocks from the encoder no
+value leaves the 16-bit range, so the wrap only defines arbitrary input.
+
+Dequantization, with q the coded value and s the subband shift::
+
+    r = 0                                      if q = 0
+    r = sign(q) * ((|q| << s) + 2^(s-1))       if q != 0 and s > 0
+    r = q                                      if s = 0
+
+taken modulo 2^16. This is midpoint reconstruction: the encoder truncates
+toward zero, q = sign(c) * (|c| >> s).
+
+Inverse vertical level, for each position j, with L the coefficient 16·0 + j and
+H the coefficient 16 + j::
+
+    x0 = L - ((H + H + 2) >> 2)
+    x1 = H + x0
+
+x0 belongs to line 0 of the block, x1 to line 1.
+
+Inverse horizontal levels on each line, level 3 (two s and two d values), then
+level 2 (four and four), then level 1 (eight and eight). For one level with s[n]
+and d[n], n = 0 to M-1, giving x[0] to x[2M-1]::
+
+    x[2n]   = s[n] - ((d[n-1] + d[n] + 2) >> 2)     with d[-1] = d[0]
+    x[2n+1] = d[n] + ((x[2n] + x[2n+2]) >> 1)       with x[2M] = x[2M-2]
+
+The output x of level 3 is the s input of level 2, and so on. The 16 outputs of
+level 1 are the samples of the line, pixel 0 first.
+
+Inverse reversible color transform for each pixel, with planes A, Y, Cb, Cr::
+
+    G = Y - ((Cb + Cr) >> 2)
+    R = Cr + G
+    B = Cb + G
+
+Each of A, R, G, B is then clamped to 0..255, reading the 16-bit value as
+signed. The forward transform of the encoder is the exact inverse of these
+steps: Y = (R + 2G + B) >> 2, Cb = B - G, Cr = R - G, then level 1 on the 16
+samples of each line, level 2 on its eight s values and level 3 on their four
+(d first, then s, with the same boundary rules), then H = x1 - x0 and
+L = x0 + ((H + H + 2) >> 2).
+
+A pixel is 32 bits, A in bits 31:24, R in 23:16, G in 15:8 and B in 7:0. A
+64-bit pixel pair carries the left (even) pixel in bits 31:0.
+
+Dispatcher and block tags
+-------------------------
+
+The dispatcher counts beats into blocks and columns into block rows using the
+dclk copies of width and height, which it takes when the synchronized enable
+rises. It deals blocks to the lanes in strict rotation, lane 0 to lane LANES-1,
+continuing across frames, so that each pipe receives the blocks of its two lanes
+alternately. It broadcasts each beat to the lanes with a one-hot lane select
+and waits while the chosen lane has no free block register.
+
+Every block carries a tag: its column (0 to 239), its row number (4 bits), and a
+flag for the first block row of a frame. Row numbers count block rows modulo 16
+continuously across frames and restart at 0 only at a dclk reset or disable.
+Four bits are enough because the pipes' oldest blocks always lie within nine
+consecutive rows (at width 16 the rows in flight at the pipe heads range from
+the row a pair collects minus one to that row plus seven), and the line buffer
+compares the full four bits.
+
+Parser lane
+-----------
+
+A lane has two 256-bit block registers, one being parsed while the other loads.
+It decodes the header as the block loads, and then spends exactly 128 cycles on
+the block, one coefficient a cycle, whatever its content. The loop that sets
+the lane's throughput is the bit window over the block register, the prefix
+decode at the start of a group and the position add, and it is one cycle by
+design. The value extraction and the sign extension of the coefficient are
+registered after it, outside the loop.
+
+A lane packs four 16-bit coefficients (sign-extended q values, coefficient 4k in
+bits 15:0) into one 64-bit word every four cycles and writes word k (0 to 31) to
+address {lane in tile, buffer, k} of its tile's coefficient macro. Each lane has
+two 32-word buffers, which the pipe frees after its last read. The lane keeps Q
+and the tag of each buffer beside it for the pipe.
+
+Transform pipe
+--------------
+
+A pipe takes one block every 64 cycles, alternating between its two lanes in
+dispatch order, and reads the block's 32 words from the coefficient macro. It
+dequantizes, undoes the vertical level, the three horizontal levels and the
+color transform, clamps, and produces four 256-bit words of eight pixels: line
+0 pixels 0 to 7, line 0 pixels 8 to 15, line 1 pixels 0 to 7, line 1 pixels 8
+to 15. Pixel 0 of a word is in bits 31:0.
+
+The pipe works to a fixed schedule with an initiation interval of 64 cycles and
+a fixed latency, so its control is a cycle counter and a table. The schedule was
+found as a latency-constrained scheduling problem (Latency-constrained
+scheduling, sections Definition and Bounds): the latency bound is fixed by the
+64-cycle interval, and the operations of each kind are spread over the steps so
+that the fewest adders serve them. The derivation and the resulting unit counts
+are in the section on the transform schedule below.
+
+Each output word goes into a holding register that drains to the line buffer
+when the write arbiter grants it. The schedule stops only when a new word is due
+and the holding register is still full.
+
+Line buffer
+-----------
+
+Four line slots of 3,840 pixels hold two block rows. A slot is two macros,
+pixels 0 to 2047 in the first and 2048 to 3839 in the second, at eight pixels a
+word, so pixel x of a slot is in word x/8 mod 256 of macro x/2048. Slots 0 and 1
+form pair 0 and slots 2 and 3 pair 1, and block row r goes to pair r mod 2. A
+pair is owned by the writer or the reader. While the writer owns it, it records
+the row number (4 bits) that it collects and the row's first-of-frame flag. A
+pipe's word is written only when its pair is owned by the writer and collecting
+that block's row number; otherwise it waits. A pair goes to the reader once all
+width/16 blocks of its row are written (4·width/16 words), and back to the
+writer, collecting the row two ahead, once its second line has been read.
+
+The write arbiter grants at most one word a cycle to each pair, round robin over
+the pipes, and registers the word before the macro write.
+
+The reader takes the pairs in row order. For each line it reads width/8 words
+and pushes width/2 entries into the output FIFO, one a dclk cycle while the FIFO
+has room. Each entry carries a pixel pair and three marker bits:
+
+.. table:: Output FIFO entry
+
+   =====  ====================================================
+   Bits   Meaning
+   =====  ====================================================
+   63:0   pixel pair
+   64     first entry of a frame (first entry of its first line)
+   65     first entry of a line
+   66     last entry of a line
+   =====  ====================================================
+
+An entry with bits 65 and 66 both set and bit 64 clear is a resync marker,
+which carries no pixels. No line is shorter than eight entries, so a real entry
+never has both line markers.
+
+The line buffer also counts the pixels it writes for the throughput figure. A
+measurement window opens 256 dclk cycles after the first write of a block row,
+when no window is open, and closes 2,048 cycles later. The count of pixels
+written during the window (eight for each word) is then held in the PERF
+register until the next window closes.
+
+Output stage
+------------
+
+The output stage knows the width (its pclk copy, taken when its synchronized
+enable rises) and counts width/2 valid cycles for every line. While the decoder
+is enabled, every ``pix_line_start`` produces one line: ``pix_valid`` is 1 for
+exactly width/2 consecutive pclk cycles, the first of them the fourth cycle
+after the strobe (see the interface specification for the exact edges). The
+line carries decoded pixels when the stage is synchronized and its data is
+ready, and zeros otherwise.
+
+The stage is synchronized after a ``pix_frame_start`` at which the FIFO head is
+the first entry of a frame. While it is not synchronized it pops and drops
+entries until the head is the first entry of a frame, and every line is sent as
+zeros. In a synchronized frame, a line strobe expects a first-of-line entry at
+the head (first-of-frame too for the frame's first line, not for the others).
+Finding anything else, or an empty FIFO during the line, is an underflow: the
+rest of the line is sent as zeros, the sticky status bit UNDERFLOW is set, an
+event goes to the reader, and the stage leaves synchronization. It then drops
+entries up to and including the next resync marker, and after that up to the
+next first entry of a frame, where it waits for ``pix_frame_start``.
+
+On the underflow event the reader pushes a resync marker, then stops pushing
+until the first entry of the next frame. It still takes each row of the skipped
+frame from the writer and hands the pair back at once, so decoding carries on
+at full rate. If the event arrives when the reader has just finished a frame,
+nothing more is skipped.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks by mode (periods in ns)
+
+   ========  =====================================  ======  ======  ========
+   Clock     Source                                 high    low     shift
+   ========  =====================================  ======  ======  ========
+   fclk      port ``fclk``                          2.000   2.000   2.000 (1)
+   dpll_clk  port ``dpll_clk``                      1.000   1.000   1.000 (1)
+   dclk      glitch-free mux                        1.000   2.000   test_clk
+   pclk      port ``pclk``                          1.683   3.366   test_clk
+   test_clk  port ``test_clk``                      -       -       10.000
+   ========  =====================================  ======  ======  ========
+
+(1) In shift mode fclk and dpll_clk drive only the legs of the dclk mux. In low
+rate the dpll_clk leg is stopped and its definition only keeps the leg's few
+flip-flops timed.
+
+The dclk mux has one clock gate on each source and an OR of the two gated
+clocks, and the final gate merges the test clock select. Each gate's enable is
+synchronized in its own clock, and a leg is enabled only after the other leg's
+enable is seen low, so no high or low phase is cut short. ``ahb_hresetn``
+clears both legs' flip-flops asynchronously, the synchronizers included (to
+"dpll not selected" and "fclk leg off"), because dpll_clk may be stopped. After
+the reset the fclk leg opens through the normal handshake.
+
+The rate select is CTRL.LOW_RATE on fclk. To go to low rate, software writes
+the bit in vertical blanking, waits until STATUS.FCLK_LEG is 1, and only then
+powers down the PLL's decode output. To go back, the PLL is locked first, then
+the bit is cleared, and software waits for STATUS.DPLL_LEG. The dclk domain
+keeps its state across a switch and only sees a longer low phase.
+
+In shift mode ``test_mode`` is 1 and test_clk drives every tree: through a test
+mux at the roots of the fclk and pclk trees, and through the dclk mux's output
+gate. The mux's own flip-flops and the reset synchronizers are not on chains.
+Functional clock gates take ``scan_en`` on their test enable.
+
+Resets
+------
+
+.. table:: Resets
+
+   ==============  =======================================  ================================
+   Port            Clears                                    Release
+   ==============  =======================================  ================================
+   ahb_hresetn     fclk domain, the dclk mux, the dclk       synchronous to fclk (system)
+                   domain, both FIFOs
+   dclk_rst_n      dclk domain, both FIFOs                   asynchronous, synchronized
+   pclk_rst_n      pclk domain, the output FIFO              asynchronous, synchronized
+   ==============  =======================================  ================================
+
+``ahb_hresetn`` is released synchronously to fclk by the system, is timed like
+the other AHB inputs, and is used directly by the register file, so a transfer
+in the first cycle after it rises completes. It also asserts the dclk domain's
+reset asynchronously. That reset is released by a four-stage synchronizer on
+dclk, so the dclk logic leaves reset only after four clean dclk edges from the
+restarted fclk leg, whatever a cut dclk pulse did to it.
+
+``dclk_rst_n`` and ``pclk_rst_n`` are asserted asynchronously and released by
+synchronizers in their own domains. Logic behind a reset uses it synchronously,
+so every functional flip-flop can be a scan flip-flop. A FIFO is flushed on
+both sides when either of its domains resets, and the flush also clears the
+event toggles at both ends, so that a reset of one side makes no false event.
+The fclk side of the input FIFO sees a dclk reset two or three fclk cycles late,
+and beats it accepts in that window are flushed. Registers keep their values
+through a dclk or pclk reset. After any reset, decoding restarts at the next
+``strm_sof`` and output at the next ``pix_frame_start`` at which a frame is
+ready. No port accepts a transfer while the logic behind it is in reset.
+
+While CTRL.ENABLE is 0 the dclk and pclk domains are held as if in reset, with
+the same FIFO flushes; width and height are copied when the synchronized enable
+rises.
+
+Crossings
+---------
+
+.. table:: Clock-domain crossings
+
+   ========  ===============  =========================================  ============================
+   From      To               Signals                                    Scheme
+   ========  ===============  =========================================  ============================
+   fclk      dclk             input FIFO write pointer                   Gray code, 2-stage sync
+   dclk      fclk             input FIFO read pointer                    Gray code, 2-stage sync
+   fclk      dclk             enable; width, height                      sync; held while enabled
+   fclk      pclk             enable; width                              sync; held while enabled
+   dclk      fclk             enable acknowledge, PERF update            sync; PERF held
+   dclk      pclk             output FIFO write pointer                  Gray code, 2-stage sync
+   pclk      dclk             output FIFO read pointer, underflow event  Gray code; toggle
+   pclk      fclk             enable acknowledge, underflow event        sync; toggle
+   fclk      mux legs         rate select, leg enables                   sync in each leg
+   ports     dclk, pclk       ``dclk_rst_n``, ``pclk_rst_n``             reset synchronizer
+   ========  ===============  =========================================  ============================
+
+Every crossing keeps a bound of at most 1.0 ns in every functional mode.
+
+Memories
+--------
+
+.. table:: Macros
+
+   =================  ====================  =====  ==============  ==========================
+   Use                Macro                 Count  Size (um)       Ports
+   =================  ====================  =====  ==============  ==========================
+   Coefficient store  fakeregfile_128x64    4      8.36 x 33.60    one read, one write, dclk
+   Line buffer        fakeram7_256x256      8      33.25 x 84.00   single port, dclk
+   =================  ====================  =====  ==============  ==========================
+
+Both read one cycle after the address edge and write at the edge. Each sits
+behind a wrapper, and the project has its own simulation models for them.
+
+Throughput
+----------
+
+Eight lanes at 32 pixels in 128 cycles decode 2.0 pixels a dclk cycle in either
+rate mode. A line needs 2 pixels a pclk cycle while it is out, which is 1.19
+pixels a dclk cycle at 594/1000 MHz and also at 297/500 MHz.
+
+.. table:: Throughput figures
+
+   ===============================================  ================  ===============
+   Figure                                           High rate         Low rate
+   ===============================================  ================  ===============
+   dclk                                             1.0 GHz           500 MHz
+   Decode capacity                                  2.0 px/cycle      2.0 px/cycle
+   One 3,840-pixel block row (240 blocks)           3,840 cycles      3,840 cycles
+   Two line times (2 x 2,200 pclk cycles)           7,407 cycles      7,407 cycles
+   Input, 4 fclk beats a block                      8 cycles/block    4 cycles/block
+   ===============================================  ================  ===============
+
+A 3840x2160 layer at 120 Hz needs 1.19 Gpixel/s, and a block row must be
+decoded within two output line times. A row takes 3,840 dclk cycles against the
+7,407 that two line times give, so the decoder has nearly a factor of two in
+hand. The lanes need one block every 16 dclk cycles, so the stream port is
+never the limit.
+
+The throughput figure is the PERF register: pixels written to the line buffer
+in a window of 2,048 dclk cycles (32 pipe periods) that opens 256 cycles after
+the first line-buffer write of a block row. With no cycle lost in steady state
+each of the four pipes writes exactly 128 words in the window, which reads
+4,096 pixels, or 2,000 pixels a kilocycle. The specification's goal is at least
+2,000, so the goal means that no cycle is lost.
+
+Floorplan
+---------
+
+Data flows west to east, and so does the floorplan::
+
+    north edge: ahb_*
+   +---------------------------------------------------------------------------+
+   | in   | regs      |C0|      |  LB  |   |  LB  |  LB  |   |  LB  | out   |
+   | FIFO | lanes 0,1 |  |pipe 0|  c0  | A |  c1  |  c2  | B |  c3  | FIFO  |
+   | disp | lanes 2,3 |C1|pipe 1| (FN) |   | (N)  | (FN) |   | (N)  | and   |
+   | atch | lanes 4,5 |C2|pipe 2|      |   |      |      |   |      | pclk  |
+   |      | lanes 6,7 |C3|pipe 3|      |   |      |      |   |      | stage |
+   +---------------------------------------------------------------------------+
+    west: strm_*      south edge: clocks, resets, test         east: pix_*
+
+The eight line-buffer macros stand in four columns of two. Their pins are all
+on the west edge, so the two macros of a column abut, and column c0 and c2 are
+mirrored to face c1 and c3 across the channels A and B. Pair 0 (slots 0 and 1)
+sits around channel A and pair 1 (slots 2 and 3) around channel B, so each
+channel has its own write-data register and first read mux, and block rows
+alternate between the channels. The coefficient macros stand in one column,
+mirrored so that their pins face the pipes, with the lanes to the west.
+
+Rows beside a macro that are shorter than 14 um get no taps, so every such
+strip is a hard placement blockage. Signals route on M2 to M7. The grid has
+followpins on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9, which carry
+only power; the block's supply pins are its M9 straps.
+
+Sizes and margins
+-----------------
+
+The macro area is 23,468 um2 from the LEF outlines (eight line-buffer macros of
+33.25 x 84.00 um and four coefficient macros of 8.36 x 33.60 um). The standard
+cells were estimated at 11,500 um2 after scan, hold cells, clock tree and
+repair, so 52% utilization needs a core of about 67,000 um2, or 367 x 183 um at
+an aspect of 2.0. A line-buffer column is 168 um tall, so it fits any core of
+that aspect with more than about 6,000 um2 of cells. The placed count corrects
+these figures (see the run table).
+
+On a 1.0 ns dclk cycle the budget is 30 ps of uncertainty, about 110 ps for
+clock-to-output and setup, and about 800 ps of logic and wire, derated by 5%.
+The macros read 218 ps after their clock (240 ps with the 10% derate for their
+typical-only view) and need 50 ps of setup and 50 ps of hold at every corner.
+The parse loop and the macro read paths are the paths to watch.
+
+Insertion delay is at most 350 ps for each clock, measured for dclk from the
+source port through the mux: 30 ps from port to mux, 50 ps through the mux and
+260 ps of tree, with SLVT clock buffers and mux cells. Skew is at most 80 ps in
+each domain with the macro clock pins counted. Macros are clocked at most 30 ps
+ahead of their registers at SS, and the rest of their 50 ps hold is closed with
+delay cells on the macro inputs, about 4,000 in all.
