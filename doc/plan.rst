@@ -156,10 +156,12 @@ Dequantization, with q the coded value and s the subband shift::
     r = sign(q) * ((|q| << s) + 2^(s-1))       if q != 0 and s > 0
     r = q                                      if s = 0
 
-taken modulo 2^16. This is midpoint reconstruction: the encoder truncates
-toward zero, q = sign(c) * (|c| >> s).
+taken modulo 2^16. This is midpoint reconstruction, since the encoder
+truncates toward zero::
 
-Inverse vertical level, for each position j, with L the coefficient 16·0 + j and
+    q = sign(c) * (abs(c) >> s)
+
+Inverse vertical level, for each position j, with L the coefficient j and
 H the coefficient 16 + j::
 
     x0 = L - ((H + H + 2) >> 2)
@@ -249,6 +251,196 @@ are in the section on the transform schedule below.
 Each output word goes into a holding register that drains to the line buffer
 when the write arbiter grants it. The schedule stops only when a new word is due
 and the holding register is still full.
+
+Transform schedule
+------------------
+
+A pipe runs one fixed schedule of 64 cycles a block, and a 6-bit cycle counter
+is its only control. Each block is read twice from the coefficient macro, once
+for each line, and every line passes its planes A, Y, Cb and Cr in turn through
+the same units, eight cycles a plane. We found the schedule as a
+latency-constrained scheduling problem (Latency-constrained scheduling,
+sections Definition and Bounds, and the variant for loops with a target
+initiation interval in section Variants).
+
+Operations
+~~~~~~~~~~
+
+.. table:: Operations of one block
+
+   ==================  ==================================================  =========
+   Operation           Form                                                Per block
+   ==================  ==================================================  =========
+   Dequantize          decrement if negative and s > 0, shift by s,        256
+                       set bit s-1 if q is not 0
+   Vertical step       x0 = L + ~(H >> 1) + (1 - H[0]),                    128
+                       x1 = L + (H >> 1)
+   Even lifting step   (4s + 3 + ~a + ~b) >> 2 over 18 bits                112
+   Odd lifting step    (4d + 2a + 2b) >> 2 over 18 bits                    112
+   Green               (4Y + 3 + ~Cb + ~Cr + 2) >> 2 over 18 bits          32
+   Red, blue           Cr + G, Cb + G                                      64
+   Clamp               0 if bit 15, 255 if any of bits 14:8, else 7:0      128
+   ==================  ==================================================  =========
+
+All of these are exact forms of the specification's arithmetic. Because
+H - ((H + 1) >> 1) = H >> 1 for every integer H, the line 1 sample is
+x1 = L + (H >> 1) modulo 2^16, so each line needs one add for each position and
+the two lines are independent. We therefore read L and H again for line 1
+instead of keeping the 64 line 1 samples of the block, which would cost 1,024
+flip-flops. A lifting step is a single three-operand sum (one carry-save row and
+an 18-bit adder), and bits 17:2 of the sum are the 16-bit result with the
+specified wrap. For example, an even step with s = 100, a = 7 and b = 9 forms
+400 + 3 - 8 - 10 = 385, and 385 >> 2 = 96 = 100 - ((7 + 9 + 2) >> 2).
+
+One plane pass is a chain of six lifting ranks: the even and then the odd steps
+of level 3, level 2 and level 1. An even step x[2n] needs s[n], d[n-1] and d[n],
+and an odd step x[2n+1] needs d[n], x[2n] and x[2n+2]. The green step of a pixel
+needs its Y, Cb and Cr samples, red and blue need green, and the clamps come
+last.
+
+Bound
+~~~~~
+
+The read port returns one word a cycle, so the 64 reads of the two passes fill
+the interval exactly. At count c the pipe reads word 8p + 4h + g of line c[5],
+with plane p = c[4:3], group g = c[2:1] and half h = c[0], so each plane
+receives its low and high words of a group back to back, and a plane pass gets
+its eight words in eight consecutive cycles. The work of the eight passes of a
+block therefore repeats every eight cycles, which is the loop form of the
+problem with an interval of 8, and units are counted modulo 8.
+
+For each pass we take a latency bound of 16 cycles from its first vertical pair
+to its last sample pair. That lets the samples leave one pair a cycle in pixel
+order, which the sample stores below depend on. With unlimited units a pass
+could end after 10 cycles, but it would need five lifting steps in one cycle.
+The window bound over one interval gives the lower bounds below, and the
+schedule meets them.
+
+.. table:: Units
+
+   ===============  ==============  ======  ===========  ======  ==========
+   Unit             Operations      Window  Lower bound  Chosen  Busy
+   ===============  ==============  ======  ===========  ======  ==========
+   Dequantizer      32 per pass     8       4            4       8 of 8
+   Vertical adder   16 per pass     8       2            2       8 of 8
+   Lifting unit     28 per pass     8       4            4       28 of 32
+   Green unit       16 per line     8       2            2       8 of 32
+   Red, blue adder  32 per line     8       4            4       8 of 32
+   Clamp            16 A, 48 RGB    8       2, 6         8       8 of 32
+   ===============  ==============  ======  ===========  ======  ==========
+
+The four lifting units are one for level 3 (busy in four phases of eight), one
+for level 2 and one each for the even and the odd steps of level 1. The color
+transform can only run while the Cr samples of a line leave the lifting units,
+which is one window of 8 cycles in every 32, so its units are busy a quarter of
+the time. Spreading it over the line would save one green unit and two adders
+but needs about 128 more flip-flops to hold Cr and the stores longer, which
+costs more than it saves.
+
+Cycle table
+~~~~~~~~~~~
+
+T counts cycles from ``blk_take`` (count 0), pass (l, p) is line l and plane p,
+and n runs from 0 to 7.
+
+.. table:: Block schedule
+
+   =====================  ====================================================
+   T                      Work
+   =====================  ====================================================
+   0 to 63                read word 8p + 4h + g as above, ``blk_take`` at 0
+   T + 1                  four dequantizers on the word read at T
+   32l + 8p + 4 + i       vertical pair i (positions 2i, 2i+1) of the pass
+   32l + 8p + 12 + n      sample pair n (pixels 2n, 2n+1) of the pass
+   32l + 12 + n           A, clamped, into the A store
+   32l + 20 + n           Y into the Y store
+   32l + 28 + n           Cb into an 8-cycle delay
+   32l + 36 + n           Cr meets A, Y and Cb, green
+   32l + 37 + n           red, blue, clamps, pair into the word assembly
+   40, 44, 72, 76         words 0, 1, 2 and 3 into the holding register
+   64                     ``blk_free``, the cycle after the last read
+   =====================  ====================================================
+
+Words 2 and 3 of a block are due at counts 8 and 12 of the next block's slot,
+so two blocks are in the pipe at once. Word 3 is offered from T = 77, which is
+the latency of the pipe.
+
+Within a pass, tau = T - 32l - 8p - 4 counts from the first vertical pair.
+Each unit's operations at tau and tau + 8 fall on the same phase
+(count + 4 modulo 8) and belong to consecutive passes, so every column holds at
+most one operation per phase.
+
+.. table:: Plane pass
+
+   ===  ============  =========  =========  ===========  ==========  ===========
+   tau  Vertical      Level 3    Level 2    Level 1      Level 1     Samples
+        pair                                even         odd
+   ===  ============  =========  =========  ===========  ==========  ===========
+   0    s3[0], s3[1]
+   1    d3[0], d3[1]  y3[0]
+   2    d2[0], d2[1]  y3[2]      y2[0]
+   3    d2[2], d2[3]  y3[1]      y2[4]
+   4    d1[0], d1[1]  y3[3]      y2[2]
+   5    d1[2], d1[3]             y2[1]      x[0]
+   6    d1[4], d1[5]             y2[3]      x[2]
+   7    d1[6], d1[7]             y2[6]      x[4]         x[1]
+   8                             y2[5]      x[6]         x[3]        x[0], x[1]
+   9                             y2[7]      x[8]         x[5]        x[2], x[3]
+   10                                       x[10]        x[7]        x[4], x[5]
+   11                                       x[12]        x[9]        x[6], x[7]
+   12                                       x[14]        x[11]       x[8], x[9]
+   13                                                    x[13]       x[10], x[11]
+   14                                                    x[15]       x[12], x[13]
+   15                                                                x[14], x[15]
+   ===  ============  =========  =========  ===========  ==========  ===========
+
+Here y3 is the output of level 3 (the s input of level 2) and y2 the output of
+level 2. Level 2 runs in the order y2[0], y2[4], y2[2], y2[1], y2[3], y2[6],
+y2[5], y2[7], so that level 1 finds y2[n] by tau = 5 + n. The d1 values arrive
+two a cycle and are used one a cycle, so they pass through a short queue.
+
+Storage
+~~~~~~~
+
+.. table:: Flip-flops of one pipe
+
+   ==================================  ======
+   Group                               Bits
+   ==================================  ======
+   Dequantized words                   160
+   Vertical pair                       32
+   Lifting operands and results        336
+   Cb delay                            256
+   Y store                             256
+   A store (clamped)                   128
+   Color transform stage               80
+   Word assembly                       192
+   Holding register, word, tag         272
+   Counter, phase, slot state, shifts  58
+   Total                               1,770
+   ==================================  ======
+
+The A, Y and Cb stores are the price of taking the planes one after the other,
+and A comes first because it is stored after its clamp, in 8 bits.
+
+Stalls and idle slots
+~~~~~~~~~~~~~~~~~~~~~
+
+A new block is taken only at count 0. If no block is offered there and the
+previous slot was empty, the counter waits at 0. Nothing valid is in flight
+then, so the datapath keeps running and ``blk_valid`` reaches only the counter
+and the slot registers.
+
+The schedule stops for one cycle whenever a word is due (counts 8, 12, 40 and
+44, for a valid block) and the holding register is full at the start of that
+cycle. The counter and every datapath register hold, and the read of that cycle
+is not issued, so the macro keeps its last output. Because the stall enables
+every datapath register, it is registered one cycle ahead from the next count
+and the next holding state, and ``wr_ready`` of the due cycle itself is not
+used. A word whose predecessor drains in the due cycle therefore waits one
+cycle. With ``wr_ready`` high the pipe never stops and takes one block
+every 64 cycles. Words 0 and 1 (and 2 and 3) are 4 cycles apart, so a word that
+waits three cycles or more for the write arbiter delays the next one.
 
 Line buffer
 -----------

@@ -1,0 +1,22 @@
+// Synchronizer for signals from another clock domain
+module finch_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  always_ff @(posedge clk) begin
+    stage[0] <= data_in;
+    for (int i = 1; i < STAGES; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign data_out = stage[STAGES-1];
+
+endmodule

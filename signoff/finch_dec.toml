@@ -1,0 +1,169 @@
+include = "signoff/finch_dec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_2_yosys.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+
+[[mode]]
+name = "high"
+sdc = ["constraints/high.sdc"]
+
+[[mode]]
+name = "low"
+sdc = ["constraints/low.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Drivers and loads of the ports
+
+[[timing.port]]
+name = ["strm_*", "pix_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["ahb_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["fclk", "dpll_clk", "pclk", "test_clk", "dclk_rst_n", "pclk_rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan shift port budgets. The locked limits give none for shift, so the functional ports keep their high-rate
+# figures on test_clk, and the scan ports get 2.0 ns each way of the 10 ns test_clk period.
+
+[[timing.port]]
+name = ["strm_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.100]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = ["pix_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.760]
+output_ns = [0.0, 0.670]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+# Crossings
+# Synthesis merges each pointer's top Gray bit with the top binary bit (equal registers), so bit 4 crosses from
+# *_binary[4].
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_binary[4]", "u_out_fifo.wr_binary[4]", "u_out_fifo.rd_binary[4]"]
+reason = "FIFO pointers in Gray code, so one bit changes for each push or pop; the top Gray bit equals the top binary bit, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.wr_request", "u_in_fifo.rd_request", "u_out_fifo.wr_request", "u_out_fifo.rd_request", "u_in_fifo.u_wr_seen_sync.stage[0][1]", "u_in_fifo.u_rd_seen_sync.stage[0][1]", "u_out_fifo.u_wr_seen_sync.stage[0][1]", "u_out_fifo.u_rd_seen_sync.stage[0][1]"]
+reason = "FIFO flush requests and their acknowledges, levels held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.rd_toggle"]
+reason = "output FIFO event toggle, one change for each underflow event"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_dclk_enable_sync.stage[0][1]", "u_pclk_enable_sync.stage[0][1]"]
+reason = "CTRL.ENABLE and its acknowledges from dclk and pclk, levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["underflow_pending", "u_underflow_sync.stage[0][1]"]
+reason = "underflow request held until fclk acknowledges it, and the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_buffer.u_perf.perf_toggle"]
+reason = "PERF update toggle, one change for each new count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.u_dpll_request", "u_clock_mux.u_dpll_sync_b"]
+reason = "dclk mux handshake: the dpll leg request into dpll_clk and the dpll leg enable back into fclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_low_rate"]
+modes = ["shift"]
+reason = "in scan the register file runs on test_clk, and CTRL.LOW_RATE enters the fclk leg through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.u_dpll_seen_sync_b"]
+modes = ["shift"]
+reason = "test mode holds every flip-flop of the dclk mux cleared, so the leg status that the register file reads is constant in scan"
+
+[[crossing]]
+scheme = "reset"
+from = ["dclk_rst_n"]
+to = ["u_dclk_reset_sync.stage"]
+reason = "asynchronous dclk reset, asserted at once and released by the four-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pclk_rst_n"]
+to = ["u_pclk_reset_sync.stage"]
+reason = "asynchronous pclk reset, asserted at once and released by the two-stage synchronizer"
+
+# Without modes, naming ahb_hresetn here makes it asynchronous in shift too, and crossings then lists its 1,098
+# synchronous paths into the register file on test_clk as unlisted.
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_dclk_reset_sync.stage", "u_clock_mux.u_dpll_sync_a", "u_clock_mux.u_dpll_sync_b"]
+modes = ["high", "low"]
+reason = "the AHB reset clears the dpll leg while dpll_clk may be stopped, and asserts the dclk reset, both asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.memory", "u_out_fifo.memory"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.width_blocks", "u_regs.height_rows"]
+to = ["dclk_width_blocks", "dclk_height_rows", "pclk_width_blocks"]
+reason = "WIDTH and HEIGHT, held while enabled and copied only while the synchronized enable is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_buffer.u_perf.perf_count"]
+to = ["perf_fclk"]
+reason = "PERF count, held between updates and taken when the synchronized toggle changes"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after floorplan, and the RTL ties scan_out low"
