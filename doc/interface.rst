@@ -85,12 +85,15 @@ when no read is in its data phase.
                                    throughput window
    =======  ======  ====  =======  =================================================
 
+Register bits not listed read 0 and ignore writes, and PERF ignores writes.
 The reset values of WIDTH and HEIGHT are 3,840 and 2,160. Writes to WIDTH and
 HEIGHT are ignored while CTRL.ENABLE or STATUS.ACTIVE is 1, so their values are
 stable whenever another domain can see the enable. Legal widths are 16 to 3,840
 and legal heights 2 to 2,160. STATUS bits 0 to 2 are read only. STATUS.ACTIVE
 rises once both dclk and pclk have taken the enable and falls once both have
-seen it cleared. STATUS.FCLK_LEG and DPLL_LEG are read through synchronizers
+seen it cleared, and reads 0 from the first cycle after an AHB reset. A reset
+of dclk or pclk alone drops only that domain's acknowledge, so ACTIVE stays 1
+while the other domain still holds the enable. STATUS.FCLK_LEG and DPLL_LEG are read through synchronizers
 from the legs of the dclk mux, and are both 0 for the few fclk cycles of a
 switch.
 
@@ -120,7 +123,8 @@ the decoder is enabled, ``pix_valid`` is 1 after edges 4 to 4 + width/2 - 1 and
 after the strobe on every line. ``pix_data`` carries the line's pixel pairs in
 order from the left, or zeros for a line that is not ready. ``pix_data`` is 0
 whenever ``pix_valid`` is 0, and both are 0 while the decoder is disabled or the
-pclk domain is in reset. A line strobe during a line is ignored.
+pclk domain is in reset. A line or frame strobe is ignored until the last pixel pair of the current
+line has left.
 
 A frame strobe synchronizes the output when the decoded frame that comes next
 is ready to be sent (its first entry is at the head of the output FIFO). The
@@ -131,7 +135,8 @@ which they were decoded, and a decoded frame that meets no synchronizing frame
 strobe waits for one.
 
 An underflow is a line strobe in a synchronized frame whose line is not ready,
-or a line whose data runs out before its end. The line is then completed with
+or a line whose data runs out before its end. A line cut short by a dclk reset
+or an AHB reset is such a line, so it also sets STATUS.UNDERFLOW. The line is then completed with
 zeros, STATUS.UNDERFLOW is set, the rest of the frame is sent as zeros, and the
 decoded frame in progress is dropped. Output carries on with the next decoded
 frame at the next frame strobe at which it is ready.
@@ -156,8 +161,11 @@ Resets
 registers take their reset values, the dclk mux stops both legs, and the dclk
 domain is reset and stays so until four dclk edges after the fclk leg has
 restarted. ``dclk_rst_n`` and ``pclk_rst_n`` may be asserted and released at
-any time. ``strm_ready`` can stay 1 for up to three fclk cycles after
-``dclk_rst_n`` falls, and beats taken then are dropped. With every reset
+any time. The dclk logic leaves reset after the fifth dclk edge from the release
+of its reset, and the pclk logic after the third pclk edge. ``pix_valid`` and
+``pix_data`` are 0 from the first pclk edge after ``pclk_rst_n`` falls.
+``strm_ready`` can stay 1 for up to three fclk cycles after ``dclk_rst_n``
+falls in high rate and four in low rate, and beats taken then are dropped. With every reset
 released, the decoder enabled and dclk running, ``strm_ready`` rises within 16
 fclk cycles. After any reset the dispatcher waits for the next ``strm_sof``, and
 the output for the next synchronizing frame strobe. A line in progress when a

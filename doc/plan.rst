@@ -504,13 +504,17 @@ Finding anything else, or an empty FIFO during the line, is an underflow: the
 rest of the line is sent as zeros, the sticky status bit UNDERFLOW is set, an
 event goes to the reader, and the stage leaves synchronization. It then drops
 entries up to and including the next resync marker, and after that up to the
-next first entry of a frame, where it waits for ``pix_frame_start``.
+next first entry of a frame, where it waits for ``pix_frame_start``. A flush of
+the output FIFO removes any marker with the rest of the entries, so a flush
+also ends the drop up to the marker.
 
 On the underflow event the reader pushes a resync marker, then stops pushing
 until the first entry of the next frame. It still takes each row of the skipped
 frame from the writer and hands the pair back at once, so decoding carries on
-at full rate. If the event arrives when the reader has just finished a frame,
-nothing more is skipped.
+at full rate. The marker follows the words already read down the read pipeline.
+If the event finds the reader in the first row of a frame before that frame's
+first entry has been pushed, the output stage cannot have seen that frame, so
+the reader restarts the row behind the marker and keeps the frame.
 
 Clocks and modes
 ----------------
@@ -536,8 +540,11 @@ clocks, and the final gate merges the test clock select. Each gate's enable is
 synchronized in its own clock, and a leg is enabled only after the other leg's
 enable is seen low, so no high or low phase is cut short. ``ahb_hresetn``
 clears both legs' flip-flops asynchronously, the synchronizers included (to
-"dpll not selected" and "fclk leg off"), because dpll_clk may be stopped. After
-the reset the fclk leg opens through the normal handshake.
+"dpll not selected" and "fclk leg off"), because dpll_clk may be stopped. The
+flip-flops on dpll_clk take that clear from an fclk register copy of
+``ahb_hresetn`` rather than from the port, because the port's 1,100 ps input
+budget would leave nothing of the 1.0 ns bound on a crossing into dpll_clk.
+After the reset the fclk leg opens through the normal handshake.
 
 The rate select is CTRL.LOW_RATE on fclk. To go to low rate, software writes
 the bit in vertical blanking, waits until STATUS.FCLK_LEG is 1, and only then
@@ -566,10 +573,11 @@ Resets
 
 ``ahb_hresetn`` is released synchronously to fclk by the system, is timed like
 the other AHB inputs, and is used directly by the register file, so a transfer
-in the first cycle after it rises completes. It also asserts the dclk domain's
-reset asynchronously. That reset is released by a four-stage synchronizer on
-dclk, so the dclk logic leaves reset only after four clean dclk edges from the
-restarted fclk leg, whatever a cut dclk pulse did to it.
+in the first cycle after it rises completes. Its fclk register copy also asserts
+the dclk domain's reset asynchronously, one fclk edge after the port. That reset
+is released by a four-stage synchronizer on dclk, so the dclk logic leaves reset
+only after four clean dclk edges from the restarted fclk leg, whatever a cut
+dclk pulse did to it.
 
 ``dclk_rst_n`` and ``pclk_rst_n`` are asserted asynchronously and released by
 synchronizers in their own domains. Logic behind a reset uses it synchronously,

@@ -21,6 +21,7 @@ module finch_async_fifo #(
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_ready,
+  output logic             rd_flushing,
   input  logic             rd_event
 );
 
@@ -109,6 +110,7 @@ module finch_async_fifo #(
 
   assign rd_flush = rd_rst | rd_request | rd_pending | rd_ack | rd_seen | rd_seen_hold;
   assign rd_zero = rd_flush & (rd_seen | (rd_ack & rd_request));
+  assign rd_flushing = rd_flush;
 
   // Write pointer and storage
   assign wr_full = wr_gray == {~rd_gray_synced[POINTER_BITS-1:POINTER_BITS-2], rd_gray_synced[POINTER_BITS-3:0]};

@@ -2,7 +2,8 @@
 // Each source passes a kit clock gate whose enable is made in that source's own clock, and
 // a leg is enabled only after the other leg's enable has been seen low, so the OR of the two
 // gated clocks never carries a shortened phase. A third gate passes test_clk in test mode.
-// ahb_hresetn clears every flip-flop here asynchronously because dpll_clk may be stopped.
+// ahb_hresetn clears every flip-flop here asynchronously because dpll_clk may be stopped. The
+// dpll_clk flip-flops and the dclk domain take it from a registered copy on fclk.
 module finch_clock_mux (
   input  logic fclk,
   input  logic dpll_clk,
@@ -12,15 +13,17 @@ module finch_clock_mux (
   input  logic low_rate,
   output logic dclk,
   output logic fclk_leg,
-  output logic dpll_leg
+  output logic dpll_leg,
+  output logic ahb_reset_copy
 );
 
-  // The flip-flops are DFFASRHQNx1 cells, which have only an inverted output. Each one is
+  // The leg flip-flops are DFFASRHQNx1 cells, which have only an inverted output. Each one is
   // cleared through RESETN or SETN, whichever leaves its QN at the value named in the
   // comment, and the two stages of a synchronizer alternate so that no inverter sits
   // between them.
 
   logic clear_n;
+  logic dpll_clear_n;
   logic low_rate_stage_n;
   logic fclk_wanted;
   logic fclk_enable;
@@ -36,8 +39,17 @@ module finch_clock_mux (
   logic fclk_gated;
   logic test_gated;
 
+  // AHB reset copy, 1 while the reset is asserted. ahb_hresetn arrives late in the fclk cycle,
+  // so a clear in another clock taken straight from the port could not meet the crossing bound.
+  DFFHQNx1_ASAP7_75t_SL u_ahb_reset_copy (
+    .CLK (fclk),
+    .D   (ahb_hresetn),
+    .QN  (ahb_reset_copy)
+  );
+
   // Test mode holds both legs off
   assign clear_n = ahb_hresetn & ~test_mode;
+  assign dpll_clear_n = ~ahb_reset_copy & ~test_mode;
 
   // Rate select, cleared to dpll not selected (fclk_wanted 1)
   DFFASRHQNx1_ASAP7_75t_SL u_select_sync_a (
@@ -120,7 +132,7 @@ module finch_clock_mux (
   DFFASRHQNx1_ASAP7_75t_SL u_dpll_sync_a (
     .CLK    (dpll_clk),
     .D      (dpll_request),
-    .RESETN (clear_n),
+    .RESETN (dpll_clear_n),
     .SETN   (1'b1),
     .QN     (dpll_stage_n)
   );
@@ -129,7 +141,7 @@ module finch_clock_mux (
     .CLK    (dpll_clk),
     .D      (dpll_stage_n),
     .RESETN (1'b1),
-    .SETN   (clear_n),
+    .SETN   (dpll_clear_n),
     .QN     (dpll_enable)
   );
 

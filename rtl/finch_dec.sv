@@ -51,6 +51,7 @@ module finch_dec
   logic        status_active;
   logic        fclk_leg;
   logic        dpll_leg;
+  logic        ahb_reset_copy;
   logic        underflow_set;
   logic [15:0] perf_fclk;
 
@@ -100,6 +101,7 @@ module finch_dec
   logic                  perf_toggle;
   logic                  head_valid;
   logic [ENTRY_BITS-1:0] head_data;
+  logic                  out_fifo_flushing;
   logic                  pop;
   logic                  pclk_underflow_event;
 
@@ -122,15 +124,16 @@ module finch_dec
   );
 
   finch_clock_mux u_clock_mux (
-    .fclk        (fclk),
-    .dpll_clk    (dpll_clk),
-    .test_clk    (test_clk),
-    .test_mode   (test_mode),
-    .ahb_hresetn (ahb_hresetn),
-    .low_rate    (ctrl_low_rate),
-    .dclk        (dclk),
-    .fclk_leg    (fclk_leg),
-    .dpll_leg    (dpll_leg)
+    .fclk           (fclk),
+    .dpll_clk       (dpll_clk),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .ahb_hresetn    (ahb_hresetn),
+    .low_rate       (ctrl_low_rate),
+    .dclk           (dclk),
+    .fclk_leg       (fclk_leg),
+    .dpll_leg       (dpll_leg),
+    .ahb_reset_copy (ahb_reset_copy)
   );
 
   // Registers
@@ -159,7 +162,7 @@ module finch_dec
   );
 
   // dclk reset and enable
-  assign dclk_reset_n = dclk_rst_n & ahb_hresetn;
+  assign dclk_reset_n = dclk_rst_n & ~ahb_reset_copy;
 
   finch_reset_sync #(
     .STAGES (4)
@@ -280,8 +283,13 @@ module finch_dec
 
   assign underflow_set = underflow_request & ~underflow_request_seen;
 
-  // PERF to fclk
-  finch_sync u_perf_toggle_sync (
+  // PERF to fclk. A dclk reset or disable clears the toggle and the count, so this side follows
+  // the toggle without a copy while it sees the dclk domain disabled, and PERF keeps the last
+  // window. The toggle takes one stage more than the enable acknowledge, so a toggle cleared
+  // after the enable fell arrives no earlier than the acknowledge that masks it.
+  finch_sync #(
+    .STAGES (3)
+  ) u_perf_toggle_sync (
     .clk      (fclk_root),
     .data_in  (perf_toggle),
     .data_out (perf_toggle_synced)
@@ -294,7 +302,7 @@ module finch_dec
   always_ff @(posedge fclk_root) begin
     if (!ahb_hresetn) begin
       perf_fclk <= '0;
-    end else if (perf_toggle_synced != perf_toggle_seen) begin
+    end else if (perf_toggle_synced != perf_toggle_seen && dclk_enable_seen) begin
       perf_fclk <= perf_count;
     end
   end
@@ -306,18 +314,19 @@ module finch_dec
     .WIDTH (BEAT_BITS + 1),
     .DEPTH (FIFO_DEPTH)
   ) u_in_fifo (
-    .wr_clk   (fclk_root),
-    .wr_rst   (fclk_stream_rst),
-    .wr_valid (strm_valid),
-    .wr_data  ({strm_sof, strm_data}),
-    .wr_ready (strm_ready),
-    .wr_event (),
-    .rd_clk   (dclk),
-    .rd_rst   (dclk_rst),
-    .rd_valid (beat_valid),
-    .rd_data  (beat_entry),
-    .rd_ready (beat_ready),
-    .rd_event (1'b0)
+    .wr_clk      (fclk_root),
+    .wr_rst      (fclk_stream_rst),
+    .wr_valid    (strm_valid),
+    .wr_data     ({strm_sof, strm_data}),
+    .wr_ready    (strm_ready),
+    .wr_event    (),
+    .rd_clk      (dclk),
+    .rd_rst      (dclk_rst),
+    .rd_valid    (beat_valid),
+    .rd_data     (beat_entry),
+    .rd_ready    (beat_ready),
+    .rd_flushing (),
+    .rd_event    (1'b0)
   );
 
   // Decode path
@@ -378,18 +387,19 @@ module finch_dec
     .WIDTH (ENTRY_BITS),
     .DEPTH (FIFO_DEPTH)
   ) u_out_fifo (
-    .wr_clk   (dclk),
-    .wr_rst   (dclk_rst),
-    .wr_valid (push_valid),
-    .wr_data  (push_data),
-    .wr_ready (push_ready),
-    .wr_event (dclk_underflow_event),
-    .rd_clk   (pclk_root),
-    .rd_rst   (pclk_rst),
-    .rd_valid (head_valid),
-    .rd_data  (head_data),
-    .rd_ready (pop),
-    .rd_event (pclk_underflow_event)
+    .wr_clk      (dclk),
+    .wr_rst      (dclk_rst),
+    .wr_valid    (push_valid),
+    .wr_data     (push_data),
+    .wr_ready    (push_ready),
+    .wr_event    (dclk_underflow_event),
+    .rd_clk      (pclk_root),
+    .rd_rst      (pclk_rst),
+    .rd_valid    (head_valid),
+    .rd_data     (head_data),
+    .rd_ready    (pop),
+    .rd_flushing (out_fifo_flushing),
+    .rd_event    (pclk_underflow_event)
   );
 
   finch_output_stage u_output (
@@ -402,6 +412,7 @@ module finch_dec
     .pix_data        (pix_data),
     .head_valid      (head_valid),
     .head_data       (head_data),
+    .fifo_flushing   (out_fifo_flushing),
     .pop             (pop),
     .underflow_event (pclk_underflow_event)
   );

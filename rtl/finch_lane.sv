@@ -212,9 +212,11 @@ module finch_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      buffer_q[next_buffer*4 +: 4] <= load_block[3:0];
-      buffer_tag[next_buffer*13 +: 13] <= load_block_tag;
+    for (int b = 0; b < 2; b++) begin
+      if (start && b == int'(next_buffer)) begin
+        buffer_q[b*4 +: 4] <= load_block[3:0];
+        buffer_tag[b*13 +: 13] <= load_block_tag;
+      end
     end
   end
 

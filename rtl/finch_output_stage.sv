@@ -3,8 +3,8 @@
 // the first pair leaves after the fourth edge following the strobe. The line
 // carries FIFO entries when the stage is synchronized to a frame and the head is
 // the expected first entry, and zeros otherwise. After an underflow the stage
-// drops entries through the next resync marker and then waits at the next first
-// entry of a frame for a frame strobe.
+// drops entries through the next resync marker, or until the FIFO flushes, and
+// then waits at the next first entry of a frame for a frame strobe.
 module finch_output_stage (
   input  logic        clk,
   input  logic        rst,
@@ -15,6 +15,7 @@ module finch_output_stage (
   output logic [63:0] pix_data,
   input  logic        head_valid,
   input  logic [66:0] head_data,
+  input  logic        fifo_flushing,
   output logic        pop,
   output logic        underflow_event
 );
@@ -49,7 +50,6 @@ module finch_output_stage (
   logic        synchronized;
   logic        first_line;
   logic        dropping;
-  logic [7:0]  drop_time;
   logic        line_check;
   logic        line_data;
   logic        slot_active;
@@ -94,22 +94,16 @@ module finch_output_stage (
   end
 
   // drop through the resync marker
-  // An output FIFO flush swallows an event raised during it, and the reader
-  // restarts without a marker, so the drop ends after 256 cycles at the latest.
-  // A delivered event brings its marker to the head within about 40 cycles.
+  // An output FIFO flush removes every entry, the marker included, and swallows
+  // an event raised during it, and the reader then restarts at the first entry
+  // of a frame. The drop therefore ends while the FIFO flushes, and an underflow
+  // seen then starts none.
   always_ff @(posedge clk) begin
-    if (rst || underflow)
-      drop_time <= '0;
-    else if (dropping && drop_time != 8'hFF)
-      drop_time <= drop_time + 8'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || fifo_flushing)
       dropping <= 1'b0;
     else if (underflow)
       dropping <= 1'b1;
-    else if (head_marker || drop_time == 8'hFF)
+    else if (head_marker)
       dropping <= 1'b0;
   end
 

@@ -134,14 +134,13 @@ from = ["pclk_rst_n"]
 to = ["u_pclk_reset_sync.stage"]
 reason = "asynchronous pclk reset, asserted at once and released by the two-stage synchronizer"
 
-# Without modes, naming ahb_hresetn here makes it asynchronous in shift too, and crossings then lists its 1,098
-# synchronous paths into the register file on test_clk as unlisted.
+# In shift the AHB reset is a plain synchronous input of the register file on test_clk.
 [[crossing]]
 scheme = "reset"
-from = ["ahb_hresetn"]
-to = ["u_dclk_reset_sync.stage", "u_clock_mux.u_dpll_sync_a", "u_clock_mux.u_dpll_sync_b"]
+from = ["u_clock_mux.u_ahb_reset_copy"]
+to = ["u_dclk_reset_sync.stage", "u_clock_mux.u_dpll_sync_a", "u_clock_mux.u_dpll_sync_b", "dclk_enabled"]
 modes = ["high", "low"]
-reason = "the AHB reset clears the dpll leg while dpll_clk may be stopped, and asserts the dclk reset, both asynchronously"
+reason = "the fclk copy of the AHB reset clears the dpll leg while dpll_clk may be stopped, and asserts the dclk reset, both asynchronously"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,112 @@
+Finch-DEC verification
+======================
+
+The design is verified against the specification at three levels: the reference
+model, which is a bit-exact encoder and decoder of the block format; the
+self-checking top-level testbench, which drives every port of ``finch_dec`` and
+checks it only at the ports; and the sign-off command, which runs the bench on
+the RTL and on the netlists, measures coverage and mutants, and proves
+equivalence. The bench was written from the specification by an engineer who
+had not written the RTL.
+
+Reference model
+---------------
+
+``model/finch_model.py`` implements the block format and the transform exactly
+as the specification states them, with every stage as its own function.
+``model/gen_cases.py`` uses it to write the bench's cases into ``tests/cases``
+(``make cases``); CI regenerates them and fails on any difference
+(``make cases-check``). ``model/test_model.py`` holds worked examples of each
+arithmetic step, the prefix table, the bits past position 255 and the count
+wrap (``make model-test``).
+
+.. table:: Test cases
+
+   =============  ===========  ======  ============================================
+   Case           Size         Frames  Content
+   =============  ===========  ======  ============================================
+   w3840_h4       3840 x 4     1       image content (gradients, edges, text,
+                                       noise, varying alpha)
+   w256_h8        256 x 8      3       image content, different each frame
+   w64_h4         64 x 4       8       image content, different each frame
+   w16_h8         16 x 8       4       image content, different each frame
+   rand_w128_h4   128 x 4      2       random 256-bit blocks
+   =============  ===========  ======  ============================================
+
+Testbench runs
+--------------
+
+The top-level testbench (``tb/finch_dec_tb.sv``) drives every port of
+``finch_dec`` and checks it only at the ports. Each run is selected with
+``+test=NAME`` (and ``+seed=N`` for the random choices). Every run checks each
+line the same way: ``pix_valid`` rises after the fourth pclk edge from the edge
+that samples ``pix_line_start``, stays 1 for exactly width/2 cycles, and
+``pix_data`` equals the pixel pairs in ``tests/cases/<case>.pixels.hex``, or
+zeros where the interface specification says a line is sent as zeros. Outside
+lines ``pix_valid`` and ``pix_data`` must be 0. Every run also checks that
+``ahb_hrdata`` is 0 outside read data phases, that ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` 0, that ``strm_ready`` is 0 while the decoder is disabled, in an
+AHB reset or more than three fclk cycles into a dclk reset, that it rises within
+16 fclk cycles of each enable and dclk reset release, and that STATUS never shows
+both dclk legs. A watchdog ends a run that hangs.
+
+.. table:: Runs
+
+   ============  ====================================================================  ================================
+   Run           What it checks                                                        Covers
+   ============  ====================================================================  ================================
+   workload      3840x4 at high rate, stream always valid, lines every 2,200 pclk      Throughput; interface spec.,
+                 cycles; every pixel. PERF is read back to back throughout (no value    Registers (PERF rule);
+                 seen for one read only) and printed as ``FIGURE px_per_kcycle``.       review finding 8
+   low_rate      256x8, three frames. LOW_RATE set in blanking, STATUS.FCLK_LEG        Spec., Clocks and modes;
+                 awaited, then dpll_clk stopped and pclk at 3.366 ns; switch back to   review finding 3
+                 high rate; then an AHB reset with dpll_clk stopped and LOW_RATE
+                 written in the first cycle after it. The stream runs through every
+                 switch.
+   narrow        16x8, four frames back to back, line strobes at the minimum spacing   Spec., Surface and stream
+                 of width/2 + 16 cycles.
+   regs          Reset values, read and write with a read in the next transfer,        Interface spec., AHB-Lite
+                 ignored writes (narrow HSIZE, not selected, BUSY, IDLE, HREADY low,   slave and Resets; review
+                 unmapped addresses, WIDTH and HEIGHT while enabled or ACTIVE),        finding 4
+                 address bits 1:0, read-only STATUS bits, W1C of UNDERFLOW, WIDTH or
+                 HEIGHT in the transfer after ENABLE is set, a read and a write in
+                 the first cycle after an AHB reset. An UNDERFLOW clear in the cycle
+                 of a new underflow must leave the bit set, and one cycle later must
+                 clear it; trials are 2,000 pclk cycles apart so all clocks repeat
+                 their phases.
+   backpressure  256x8, three frames, random gaps in ``strm_valid`` (random data       Interface spec., Stream port
+                 while invalid) and irregular line and frame strobes; a stray line     and Pixel port
+                 strobe inside about a third of the lines, which must be ignored;
+                 every pixel.
+   small_frames  64x4, eight frames back to back with slow line strobes; every pixel.  Review finding 1
+   underflow     256x8; block row 2 of frame 0 held back so line 4 finds no data.      Interface spec., Pixel port;
+                 Checks UNDERFLOW clear before and set after, zeros for the rest of    review findings 2 and 9
+                 the frame, W1C, then the next two frames exact with the four-cycle
+                 start on every line.
+   reset_dclk    Four dclk resets of minimum length in mid-traffic (two inside a       Interface spec., Resets;
+                 line, two between lines). ``strm_ready`` low from the fourth fclk     review findings 11 and 12
+                 edge, a new frame offered from the first cycle, ``strm_ready`` up
+                 within 16 fclk cycles of release, the line in progress correct then
+                 zeros, the rest of the frame zeros, the next frame exact.
+   reset_pclk    Four pclk resets of minimum length (two inside a line, two between    Interface spec., Resets;
+                 lines). Outputs 0 from the first pclk edge after assertion, a line
+                 strobe sampled at the fourth edge after release gives a line of       review finding 12
+                 zeros, the next frame exact.
+   reset_ahb     Four AHB resets of four fclk cycles in mid-traffic, the first         Interface spec., Resets;
+                 transfer in the first cycle after release (a read of WIDTH returning  review finding 4
+                 the reset value, or a write of LOW_RATE read back), reset values,
+                 no output while disabled, then reconfiguration and a frame exact.
+   reset_all     Random register, stream and strobe traffic for a seeded time, then    Requirements, Resets;
+                 all three resets together at their minimum lengths; then eight more   interface spec., Resets
+                 times, the resets swept in 1 ns steps from 1.25 to 8.25 ns after a
+                 beat is taken, with a line in flight. Each is followed by an exact
+                 frame.
+   random        128x4, two frames of random 256-bit blocks; every pixel.              Spec., Block format
+   ============  ====================================================================  ================================
+
+The case files come from the reference model. The runs take about 2 s
+together in Verilator.
+
+Not covered by the bench: a line whose data runs out before its end (every
+underflow here is an empty FIFO at the strobe), scan shift, and the live
+switching simulation of 100 dclk source switches, which is a separate script.
