@@ -114,7 +114,7 @@ Pixel port
 The blender sends ``pix_frame_start`` for one pclk cycle at the start of each
 frame, and ``pix_line_start`` for one cycle at the start of each of its lines.
 The frame strobe may come with the frame's first line strobe or any number of
-cycles before it, never during a line. Line strobes are at least width/2 + 16
+cycles before it, never during a line. Line strobes that start lines are at least width/2 + 16
 cycles apart.
 
 Take the rising pclk edge that samples ``pix_line_start`` = 1 as edge 0. While

@@ -549,8 +549,12 @@ After the reset the fclk leg opens through the normal handshake.
 The rate select is CTRL.LOW_RATE on fclk. To go to low rate, software writes
 the bit in vertical blanking, waits until STATUS.FCLK_LEG is 1, and only then
 powers down the PLL's decode output. To go back, the PLL is locked first, then
-the bit is cleared, and software waits for STATUS.DPLL_LEG. The dclk domain
-keeps its state across a switch and only sees a longer low phase.
+the bit is cleared, and software waits for STATUS.DPLL_LEG. pclk changes rate in
+the same vertical blanking, and runs at 594 MHz only while dclk runs from
+dpll_clk, because the reader pushes one entry a dclk cycle and 500 MHz cannot
+keep up with 594 MHz pops. The dclk domain keeps its state across a switch and
+only sees a longer low phase. test_clk may run while ``test_mode`` is 0, and is
+then ignored.
 
 In shift mode ``test_mode`` is 1 and test_clk drives every tree: through a test
 mux at the roots of the fclk and pclk trees, and through the dclk mux's output

@@ -30,7 +30,12 @@ wrap (``make model-test``).
    w256_h8        256 x 8      3       image content, different each frame
    w64_h4         64 x 4       8       image content, different each frame
    w16_h8         16 x 8       4       image content, different each frame
-   rand_w128_h4   128 x 4      2       random 256-bit blocks
+   w1280_h4       1280 x 4     1       image content
+   rand_w256_h8   256 x 8      3       random 256-bit blocks; in frames 1 and 2
+                                       only blocks whose pixels change when
+                                       the midpoint term is dropped at one
+                                       shift of 12 to 15 and one position in
+                                       the group, eight in a row for each
    =============  ===========  ======  ============================================
 
 Testbench runs
@@ -48,7 +53,9 @@ lines ``pix_valid`` and ``pix_data`` must be 0. Every run also checks that
 ``ahb_hresp`` 0, that ``strm_ready`` is 0 while the decoder is disabled, in an
 AHB reset or more than three fclk cycles into a dclk reset, that it rises within
 16 fclk cycles of each enable and dclk reset release, and that STATUS never shows
-both dclk legs. A watchdog ends a run that hangs.
+both dclk legs. A watchdog ends a run that hangs. In every run but workload,
+whose activity gives power, test_clk runs at its 10 ns period with
+``test_mode`` at 0, which the design must ignore.
 
 .. table:: Runs
 
@@ -56,12 +63,19 @@ both dclk legs. A watchdog ends a run that hangs.
    Run           What it checks                                                        Covers
    ============  ====================================================================  ================================
    workload      3840x4 at high rate, stream always valid, lines every 2,200 pclk      Throughput; interface spec.,
-                 cycles; every pixel. PERF is read back to back throughout (no value    Registers (PERF rule);
-                 seen for one read only) and printed as ``FIGURE px_per_kcycle``.       review finding 8
-   low_rate      256x8, three frames. LOW_RATE set in blanking, STATUS.FCLK_LEG        Spec., Clocks and modes;
-                 awaited, then dpll_clk stopped and pclk at 3.366 ns; switch back to   review finding 3
+                 cycles; every pixel. PERF is read back to back throughout (no value   Registers (PERF rule); review
+                 seen for one read only) and printed as ``FIGURE px_per_kcycle``.      finding 8
+                 Then an AHB reset and one 1280x4 frame, whose throughput window
+                 spans block rows 0 and 1 so that both line-buffer pairs are written
+                 in some of its cycles; PERF must read exactly 4,096.
+   low_rate      256x8, three frames. LOW_RATE set in blanking, STATUS.FCLK_LEG        Spec., Clocks and modes; review
+                 awaited, then dpll_clk stopped and pclk at 3.366 ns; switch back to   finding 3
                  high rate; then an AHB reset with dpll_clk stopped and LOW_RATE
-                 written in the first cycle after it. The stream runs through every
+                 written in the first cycle after it. Then, in high rate and
+                 mid-stream, an AHB reset that stops dpll_clk with it; LOW_RATE set
+                 without the PLL and a frame exact from fclk; dpll_clk restarted with
+                 LOW_RATE still set, a frame exact and STATUS showing only FCLK_LEG;
+                 LOW_RATE cleared and a frame exact. The stream runs through every
                  switch.
    narrow        16x8, four frames back to back, line strobes at the minimum spacing   Spec., Surface and stream
                  of width/2 + 16 cycles.
@@ -88,9 +102,10 @@ both dclk legs. A watchdog ends a run that hangs.
                  edge, a new frame offered from the first cycle, ``strm_ready`` up
                  within 16 fclk cycles of release, the line in progress correct then
                  zeros, the rest of the frame zeros, the next frame exact.
-   reset_pclk    Four pclk resets of minimum length (two inside a line, two between    Interface spec., Resets;
-                 lines). Outputs 0 from the first pclk edge after assertion, a line
-                 strobe sampled at the fourth edge after release gives a line of       review finding 12
+   reset_pclk    Four pclk resets of minimum length (two inside a line, two between    Interface spec., Resets; review
+                 lines). Outputs 0 from the first pclk edge after assertion, a line    finding 12
+                 strobe at the first, second or third edge after release ignored, a
+                 line strobe sampled at the fourth edge after release gives a line of
                  zeros, the next frame exact.
    reset_ahb     Four AHB resets of four fclk cycles in mid-traffic, the first         Interface spec., Resets;
                  transfer in the first cycle after release (a read of WIDTH returning  review finding 4
@@ -101,7 +116,8 @@ both dclk legs. A watchdog ends a run that hangs.
                  times, the resets swept in 1 ns steps from 1.25 to 8.25 ns after a
                  beat is taken, with a line in flight. Each is followed by an exact
                  frame.
-   random        128x4, two frames of random 256-bit blocks; every pixel.              Spec., Block format
+   random        256x8, three frames of random 256-bit blocks; every pixel.            Spec., Block format and
+                                                                                       Arithmetic
    ============  ====================================================================  ================================
 
 The case files come from the reference model. The runs take about 2 s

@@ -17,9 +17,10 @@ IMAGE_CASES = (
     ("w256_h8", 256, 8, 3, 2560),
     ("w64_h4", 64, 4, 8, 640),
     ("w16_h8", 16, 8, 4, 160),
+    ("w1280_h4", 1280, 4, 1, 12800),
 )
 RANDOM_CASES = (
-    ("rand_w128_h4", 128, 4, 2, 1280),
+    ("rand_w256_h8", 256, 8, 3, 1280),
 )
 
 GLYPH_ROWS = (0b01110, 0b10001, 0b11111, 0b10000, 0b00001, 0b00100, 0b01010, 0b11011, 0b10101, 0b00000)
@@ -27,6 +28,8 @@ NOISE_AMPLITUDES = (2, 6, 16, 48, 128, 255)
 MINIMUM_TOP_COUNT = 10
 MINIMUM_Q_LEVELS = 8
 CHANGES = {"+1": 1, "-1": -1, "+2": 2, "-2": -2}
+MIDPOINT_SHIFTS = (12, 13, 14, 15)
+MIDPOINT_REPEATS = 8
 
 
 def byte(value):
@@ -203,6 +206,44 @@ def random_frame(width, height, rng):
     return beats
 
 
+def drop_midpoint(q_level, plane, shift, slot):
+    """Dequantized plane without the midpoint term on the coefficients of one shift and one slot of their group."""
+    values = model.dequantize(q_level, plane)
+    for i, q in enumerate(plane):
+        if q and i % model.GROUP_SIZE == slot and model.subband_shift(q_level, i) == shift:
+            half = 1 << (shift - 1)
+            values[i] = model.wrap16(values[i] - half if q > 0 else values[i] + half)
+    return values
+
+
+def block_pixels(dequantized):
+    return [
+        [model.pack_pixel(*(model.clamp(value) for value in sample)) for sample in line]
+        for line in model.reconstruct(dequantized)
+    ]
+
+
+def midpoint_blocks(rng):
+    """Random blocks whose pixels change when the midpoint term of one shift and one group slot is dropped.
+
+    Each shift and slot gets MIDPOINT_REPEATS blocks in a row, so that strict rotation deals one of each to every
+    lane.
+    """
+    blocks = []
+    for shift in MIDPOINT_SHIFTS:
+        for slot in range(model.GROUP_SIZE):
+            found = 0
+            while found < MIDPOINT_REPEATS:
+                q_level = rng.randrange(shift, model.Q_LEVELS)
+                block = (rng.getrandbits(model.BLOCK_BITS) & ~(model.Q_LEVELS - 1)) | q_level
+                planes = model.parse(block)[1]
+                changed = block_pixels([drop_midpoint(q_level, plane, shift, slot) for plane in planes])
+                if changed != model.decode_block(block)[3]:
+                    blocks.append(block)
+                    found += 1
+    return blocks
+
+
 class Coverage:
     def __init__(self):
         self.codes = Counter()
@@ -288,14 +329,18 @@ def main():
         figures = ", ".join(f"{value:.2f}" for value in quality)
         print(f"{name}: {len(beats)} beats, {len(pairs)} pixel pairs, PSNR dB by frame {figures}")
 
+    # Frame 0 holds plain random blocks, the later frames those that depend on the midpoint term at large shifts
     for name, width, height, frames, seed in RANDOM_CASES:
         rng = random.Random(seed)
-        beats = []
+        plain = random_frame(width, height, rng)
+        chosen = [beat for block in midpoint_blocks(rng) for beat in model.block_to_beats(block)]
+        if len(chosen) != len(plain) * (frames - 1):
+            raise ValueError(f"{name} has no room for {len(chosen) // model.BEATS_PER_BLOCK} chosen blocks")
+        beats = plain + chosen
         pairs = []
-        for frame in range(frames):
-            frame_beats = random_frame(width, height, rng)
+        for first in range(0, len(beats), len(plain)):
+            frame_beats = beats[first:first + len(plain)]
             random_coverage.add_frame(frame_beats)
-            beats.extend(frame_beats)
             pairs.extend(model.decode_frame(frame_beats, width, height))
         write_hex(os.path.join(case_directory, f"{name}.stream.hex"), beats)
         write_hex(os.path.join(case_directory, f"{name}.pixels.hex"), pairs)

@@ -43,6 +43,9 @@ module finch_dec_tb;
   int fclk_phase_ps = 0;
   int dpll_phase_ps = 0;
   int pclk_phase_ps = 0;
+  int test_period_ps = 10000;
+  int test_phase_ps = 0;
+  bit test_clock_running = 1'b0;
   bit clocks_configured = 1'b0;
   bit dpll_running = 1'b1;
   longint fclk_edges = 0;
@@ -187,6 +190,21 @@ module finch_dec_tb;
       #((period / 2) * 1.0e-3);
       pclk = 1'b0;
       #((period - period / 2) * 1.0e-3);
+    end
+  end
+
+  // The tester's clock runs in functional runs too, where test_mode = 0 must keep it out of every tree.
+  initial begin : test_clock_source
+    wait (clocks_configured);
+    #(test_phase_ps * 1.0e-3);
+    forever begin
+      if (!test_clock_running) begin
+        wait (test_clock_running);
+      end
+      test_clk = 1'b1;
+      #((test_period_ps / 2) * 1.0e-3);
+      test_clk = 1'b0;
+      #((test_period_ps - test_period_ps / 2) * 1.0e-3);
     end
   end
 
@@ -996,6 +1014,19 @@ module finch_dec_tb;
     end
     $display("FIGURE px_per_kcycle %0d", perf_value * 1000 / 2048);
     expect_no_underflow();
+
+    // At width 1,280 the window of the first frame after an enable spans block rows 0 and 1, so both line-buffer
+    // pairs are written in some cycles of it. The AHB reset clears the count of the first frame.
+    ahb_reset_pulse(4);
+    ahb_expect(PERF, 32'h0);
+    load_case("w1280_h4", 1280, 4, 1);
+    configure(1280, 4, 1'b0);
+    seq = stream_queue_frame(0);
+    wait_frame_ready(seq);
+    display_frame(0, safe_spacing(), safe_spacing(), 8, 0);
+    wait_lines_done();
+    ahb_expect(PERF, 32'd4096);
+    expect_no_underflow();
   endtask
 
   task automatic switch_rate(bit to_low);
@@ -1021,6 +1052,7 @@ module finch_dec_tb;
   task automatic test_low_rate();
     int first;
     int spacing;
+    logic [31:0] status;
     load_case("w256_h8", 256, 8, 3);
     power_up();
     configure(256, 8, 1'b0);
@@ -1050,6 +1082,53 @@ module finch_dec_tb;
     display_frame(1, spacing, spacing + 40, 10, 40);
     wait_lines_done();
     expect_no_underflow();
+
+    // System reset in high rate that also stops the PLL output, in mid-stream
+    switch_rate(1'b0);
+    first = stream_queue_frame(2);
+    wait_frame_ready(first);
+    display_frame(2, spacing, spacing + 40, 10, 40);
+    wait_lines_done();
+    void'(stream_queue_frame(0));
+    #($urandom_range(20, 400) * 1.0);
+    ahb_idle_wait();
+    #0.01;
+    note("AHB reset in high rate with the PLL output stopped");
+    dpll_running = 1'b0;
+    low_rate = 1'b1;
+    pclk_period_ps = 3366;
+    ahb_reset_pulse(4);
+    stream_abandon();
+
+    // Low rate set without the PLL
+    first = stream_queue_frame(0);
+    configure(256, 8, 1'b1);
+    wait_frame_ready(first);
+    display_frame(0, spacing, spacing + 40, 10, 40);
+    wait_lines_done();
+
+    // The PLL restarts while LOW_RATE is still set, and the dpll leg must stay closed. pclk stays at the low rate,
+    // since dclk from fclk cannot feed lines at 594 MHz.
+    dpll_running = 1'b1;
+    #100.0;
+    first = stream_queue_frame(1);
+    wait_frame_ready(first);
+    display_frame(1, spacing, spacing + 40, 10, 40);
+    for (int i = 0; i < 20; i++) begin
+      status_read(status);
+      if (!status[STATUS_FCLK_LEG] || status[STATUS_DPLL_LEG]) begin
+        fail($sformatf("STATUS %h with LOW_RATE set and the PLL running again", status));
+      end
+    end
+    wait_lines_done();
+
+    // Back to high rate
+    switch_rate(1'b0);
+    first = stream_queue_frame(2);
+    wait_frame_ready(first);
+    display_frame(2, spacing, spacing + 40, 10, 40);
+    wait_lines_done();
+    expect_no_underflow();
   endtask
 
   task automatic test_narrow();
@@ -1069,9 +1148,9 @@ module finch_dec_tb;
   endtask
 
   task automatic test_random();
-    load_case("rand_w128_h4", 128, 4, 2);
+    load_case("rand_w256_h8", 256, 8, 3);
     power_up();
-    configure(128, 4, 1'b0);
+    configure(256, 8, 1'b0);
     run_frames(safe_spacing(), safe_spacing() + 30, 10, 30);
     expect_no_underflow();
   endtask
@@ -1506,6 +1585,9 @@ module finch_dec_tb;
       note($sformatf("pclk reset in frame %0d %0s line %0d", frame, round % 2 == 0 ? "in" : "after", line));
       pclk_reset_pulse();
 
+      // A line strobe at the first, second or third edge after the release finds the logic still in reset
+      stray_strobe(pclk_release_edge + 1 + round % 3);
+
       // Rest of the frame as zeros, its first strobe in the fourth cycle after the release
       edge_number = pclk_release_edge + 4;
       for (int rest = line + 1; rest < case_height; rest++) begin
@@ -1713,6 +1795,10 @@ module finch_dec_tb;
     fclk_phase_ps = $urandom_range(0, fclk_period_ps - 1);
     dpll_phase_ps = $urandom_range(0, dpll_period_ps - 1);
     pclk_phase_ps = $urandom_range(0, pclk_period_ps - 1);
+    test_phase_ps = $urandom_range(0, test_period_ps - 1);
+
+    // The workload's activity gives power, so test_clk stays still there.
+    test_clock_running = test_name != "workload";
     note($sformatf("dpll_clk %0d ps, fclk %0d ps, pclk %0d ps", dpll_period_ps, fclk_period_ps, pclk_period_ps));
     case (test_name)
       "workload": test_workload();
