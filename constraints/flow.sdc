@@ -41,11 +41,14 @@ if {$tree_built} {
 
 # Test clock groups
 # test_clk shares the trees with the functional clocks through the test muxes and the dclk mux's test leg, but dclk and
-# pclk never run in scan, so no path between them and test_clk exists in any mode.
+# pclk never run in scan, so no path between them and test_clk exists in any mode. On the fclk tree, test_clk replaces
+# fclk at the test mux, so the fclk registers never see both either. fclk still runs the dclk mux's leg flops in shift;
+# those few paths to test_clk registers are bounded in the shift constraints, which sign-off reads, and are left out
+# here only so that the flow does not repair scan_en against a 2 ns fclk capture that never happens.
 if {$tree_built} {
-  set_clock_groups -logically_exclusive -group [get_clocks {test_clk dclk_test}] -group [get_clocks {dclk pclk}]
+  set_clock_groups -logically_exclusive -group [get_clocks {test_clk dclk_test}] -group [get_clocks {dclk pclk fclk}]
 } else {
-  set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {dclk pclk}]
+  set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {dclk pclk fclk}]
 }
 
 # On-chip variation

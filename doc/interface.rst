@@ -50,8 +50,10 @@ Stream port
 -----------
 
 A beat moves at a rising fclk edge with ``strm_valid`` and ``strm_ready`` both
-1. ``strm_ready`` does not depend on ``strm_valid`` in the same cycle, and a
-source may hold or withdraw a beat that was not taken. ``strm_ready`` is 0 while
+1. ``strm_ready`` comes from flip-flops and does not depend on ``strm_valid`` in
+the same cycle, and a source may hold or withdraw a beat that was not taken.
+Because of that, ``strm_ready`` falls one fclk edge after ``ahb_hresetn`` is
+first sampled low, and a beat taken at that edge is dropped. ``strm_ready`` is 0 while
 CTRL.ENABLE is 0, while any domain behind the FIFO is in reset, and while the
 FIFO is full. Frames and the use of ``strm_sof`` are given in the
 specification's section on the surface and stream.

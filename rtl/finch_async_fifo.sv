@@ -36,6 +36,7 @@ module finch_async_fifo #(
   logic wr_seen_hold;
   logic wr_ack;
   logic wr_flush;
+  logic wr_flushing;
   logic wr_zero;
   logic [POINTER_BITS-1:0] wr_binary;
   logic [POINTER_BITS-1:0] wr_binary_next;
@@ -86,7 +87,8 @@ module finch_async_fifo #(
   // pointer, launched no later than the request falls, has crossed before it is used. It is
   // also what the other side takes as its acknowledge, and a local reset clears it, which
   // gives the request loop a known state after power-up.
-  assign wr_flush = wr_rst | wr_request | wr_pending | wr_ack | wr_seen | wr_seen_hold;
+  assign wr_flushing = wr_request | wr_pending | wr_ack | wr_seen | wr_seen_hold;
+  assign wr_flush = wr_rst | wr_flushing;
   assign wr_zero = wr_flush & (wr_seen | (wr_ack & wr_request));
 
   // Flush handshake, read side
@@ -114,7 +116,9 @@ module finch_async_fifo #(
 
   // Write pointer and storage
   assign wr_full = wr_gray == {~rd_gray_synced[POINTER_BITS-1:POINTER_BITS-2], rd_gray_synced[POINTER_BITS-3:0]};
-  assign wr_ready = ~wr_flush & ~wr_full;
+  // wr_ready comes from flip-flops alone, so that a reset input with a late budget does not
+  // reach an output port. A word pushed in the cycle of the reset is removed by the flush.
+  assign wr_ready = ~wr_flushing & ~wr_full;
   assign wr_push = wr_valid & wr_ready;
   assign wr_binary_next = wr_binary + 1'b1;
 

@@ -56,6 +56,7 @@ module finch_dec
   logic [15:0] perf_fclk;
 
   logic        fclk_stream_rst;
+  logic        in_fifo_ready;
   logic        dclk_reset_n;
   logic        dclk_reset;
   logic        dclk_enable;
@@ -309,6 +310,7 @@ module finch_dec
 
   // Input FIFO, fclk to dclk
   assign fclk_stream_rst = ~ahb_hresetn | ~ctrl_enable;
+  assign strm_ready = in_fifo_ready & ctrl_enable;
 
   finch_async_fifo #(
     .WIDTH (BEAT_BITS + 1),
@@ -316,9 +318,9 @@ module finch_dec
   ) u_in_fifo (
     .wr_clk      (fclk_root),
     .wr_rst      (fclk_stream_rst),
-    .wr_valid    (strm_valid),
+    .wr_valid    (strm_valid & ctrl_enable),
     .wr_data     ({strm_sof, strm_data}),
-    .wr_ready    (strm_ready),
+    .wr_ready    (in_fifo_ready),
     .wr_event    (),
     .rd_clk      (dclk),
     .rd_rst      (dclk_rst),

@@ -1,0 +1,73 @@
+# ORFS design configuration for finch_dec
+
+export DESIGN_NAME = finch_dec
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+
+# Sources and constraints
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/finch_dec_pkg.sv $(filter-out %/finch_dec_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PORT_DRIVER_LIB_SLOW)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# The SDC drives every input from BUFx4_ASAP7_75t_R, so the RVT buffers are read for timing and never used.
+PORT_DRIVER_LIB_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+PORT_DRIVER_LIB_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+# LVT comes first, so flops, ties and clock-tree defaults are LVT; SLVT is there for repair.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out $(PORT_DRIVER_LIB_SLOW),$(ADDITIONAL_LIBS)) \
+                        $(PORT_DRIVER_LIB_FAST)
+
+# Synthesis
+# At placement the stock adder map (FAx1, HAxp5) left dclk 94 ps short, while without it dclk met with 84 ps,
+# half the SLVT and a smaller area; dropping the generic ABC pass (-noabc) gained nothing here.
+export SYNTH_SCRIPT = $(FLOW_DIR)synth.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS =
+export ABC_AREA ?= 0
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
+export CLOCK_GATE_MIN_FLOPS ?= 32
+
+# Floorplan
+# floorplan.tcl replaces the stock outline, which CORE_UTILIZATION only seeds, with one sized from the netlist.
+# The growth factor covers placement repair (2.6% measured), the clock tree and hold cells.
+export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
+export CORE_UTILIZATION = 40
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 2.0
+export FLOORPLAN_PLACE_GROWTH ?= 1.06
+export FLOORPLAN_CHANNEL_WIDTH ?= 20
+export FLOORPLAN_EAST_WIDTH ?= 24
+export FLOORPLAN_COEF_FRACTION ?= 0.55
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export SCAN_EXCLUDE_PATTERNS ?= *u_clock_mux* *reset_sync*
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Timing-driven placement and repair add buffers without supply connections.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_clock_mux.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
+export PLACE_DENSITY ?= 0.62
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,64 @@
+# Flow targets for finch_dec, included from the project Makefile
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_SDC ?= constraints/flow.sdc
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, so synthesis must leave it out, and RVT is read only for the port drivers.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  SDC_FILE=$(abspath $(FLOW_SDC)) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
+  LOG_DIR=$(abspath $(FLOW_BUILD))/logs \
+  REPORTS_DIR=$(abspath $(FLOW_BUILD))/reports \
+  OBJECTS_DIR=$(abspath $(FLOW_BUILD))/objects \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+PLACED_ODB = $(FLOW_BUILD)/results/3_3_place_gp.odb
+
+OPENROAD_FLOW = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-report-placed flow-trial-cts flow-check-floorplan flow-ci flow-clean
+.PHONY: ci-place check-floorplan
+
+# Stages
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-global-place:
+	$(ORFS) $(abspath $(FLOW_BUILD))/results/3_3_place_gp.odb
+
+flow-place:
+	$(ORFS) place
+
+# Placed figures at the slow corner
+flow-report-placed: flow-place
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/report_placed.log flow/report_placed.tcl
+
+# Trial clock tree on a copy of the placed database
+flow-trial-cts: flow-place
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/trial_cts.log flow/trial_cts.tcl
+
+# Floorplan rules on the placed database (FLOW_DB=... for another one)
+flow-check-floorplan:
+	FLOW_DB=$${FLOW_DB:-$(PLACED_ODB)} \
+	  $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# Synthesis through global placement, with the constraint, macro and supply checks
+flow-ci:
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) flow/ci_place.sh
+
+ci-place: flow-ci
+
+check-floorplan: flow-check-floorplan
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,9 @@
+# Taps and end caps
+
+# Rows under 14 um are removed, since the floorplan blocks those strips and a short row can hold no tap pair.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
