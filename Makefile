@@ -26,9 +26,10 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
 
 include flow/flow.mk
+include tests/tests.mk
 
 ci: cases-check model-test
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-place
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
 	$(MAKE) check-floorplan

@@ -546,6 +546,11 @@ flip-flops on dpll_clk take that clear from an fclk register copy of
 budget would leave nothing of the 1.0 ns bound on a crossing into dpll_clk.
 After the reset the fclk leg opens through the normal handshake.
 
+The display PLL holds its decode output low while it is powered down, and the
+dpll leg relies on that: the leg's clock gate latches its enable only while its
+clock is low, so a clock stopped high would leave the latch, and dclk, at its
+power-up value.
+
 The rate select is CTRL.LOW_RATE on fclk. To go to low rate, software writes
 the bit in vertical blanking, waits until STATUS.FCLK_LEG is 1, and only then
 powers down the PLL's decode output. To go back, the PLL is locked first, then
@@ -714,7 +719,10 @@ The parse loop and the macro read paths are the paths to watch.
 
 Insertion delay is at most 350 ps for each clock, measured for dclk from the
 source port through the mux: 30 ps from port to mux, 50 ps through the mux and
-260 ps of tree, with SLVT clock buffers and mux cells. Skew is at most 80 ps in
+260 ps of tree, with SLVT clock buffers and mux cells. The mux stands at the
+centroid of the dclk flip-flops, which lies among the pipes (x of about 140 um)
+because the middle of the core falls inside line-buffer column c0, and the clock
+ports sit on the south edge below it. Skew is at most 80 ps in
 each domain with the macro clock pins counted. Macros are clocked at most 30 ps
 ahead of their registers at SS, and the rest of their 50 ps hold is closed with
 delay cells on the macro inputs, about 4,000 in all.

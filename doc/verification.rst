@@ -123,6 +123,54 @@ whose activity gives power, test_clk runs at its 10 ns period with
 The case files come from the reference model. The runs take about 2 s
 together in Verilator.
 
-Not covered by the bench: a line whose data runs out before its end (every
-underflow here is an empty FIFO at the strobe), scan shift, and the live
-switching simulation of 100 dclk source switches, which is a separate script.
+Not covered by the bench: scan shift, which waits for the stitched chains, and
+the live switching simulation, which is one of the project checks below.
+
+Project checks
+--------------
+
+Two checks of the project's own run outside the bench, in Icarus Verilog with
+the kit's cell models, which ``tests/kit_cells.py`` wraps for the flavours that
+the RTL instantiates.
+
+.. table:: Own checks
+
+   ==============  ==================================================================  ==================
+   Check           What it does                                                        Command
+   ==============  ==================================================================  ==================
+   Switching       100 dclk source switches, each in the vertical blanking of a        ``make switching``
+                   64x4 surface, with a random phase between dpll_clk and fclk for
+                   each switch, power-up with dpll_clk stopped, AHB resets in high
+                   rate and system resets that stop the PLL. Every high and low
+                   phase of dclk is measured and must be at least 500 ps, and every
+                   frame is checked against the reference model, with the
+                   four-cycle start on every line.
+   Four-state      No control output is X or Z after reset has acted, in four          ``make four-state``
+                   starts: normal power-up, dpll_clk stopped low, dpll_clk stopped
+                   high, and low rate. Each output is checked at both edges of
+                   every cycle for 8 us.
+   ==============  ==================================================================  ==================
+
+The switching check reads the internal dclk net by a hierarchical reference,
+since no port shows it; it is the only internal probe in the project's tests.
+The cells simulate with zero delay, so the 500 ps figure checks the handshake,
+not the gate delays. In the start with dpll_clk stopped high, the dpll leg's
+clock-gate latch never opens and stays unknown; the outputs stay defined, and
+the specification requires the PLL to stop low.
+
+.. table:: Results (seed 1)
+
+   ===========  =========================================================
+   Check        Result
+   ===========  =========================================================
+   Switching    PASS: 100 switches, shortest dclk phase 500 ps over
+                340,888 phases, 108 frames checked, 71 to 77 s
+   Four-state   PASS in all four starts, 7 to 13 s together
+   ===========  =========================================================
+
+Both were seen to fail on broken copies of the RTL: a mux handshake that opens
+the fclk leg without waiting for the dpll leg (low phases down to 188 ps), an
+fclk leg reset straight to enabled (low phases down to 160 ps and dclk unknown
+at power-up), a corrupted reference pixel, and output or status registers
+without reset (unknown ``pix_data`` and ``ahb_hrdata``).
+

@@ -1,0 +1,43 @@
+Finch-DEC runs
+==============
+
+Every run of the flow that decided something has a record in this folder. The
+table gives the stage each run reached and its main figures at the slow corner
+(SS, 0.63 V, 100 C). Slack figures after placement use estimated wires and ideal
+clocks, and every figure that involves the macros rests on their typical-only
+Liberty views with a 10% derate, so it is an estimate.
+
+.. list-table:: Run table
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,477 (71,623 cells)
+     - `First synthesis and the lane count <01_first_synthesis.rst>`_
+   * - place-1
+     - detailed placement, trial clock tree
+     - dclk -5.7, fclk -470.0, pclk +793.3
+     - dclk -5.7, fclk -482,909
+     - not run
+     - not run
+     - not run
+     - 11,290 (79,160 placed cells with taps)
+     - `Placement and trial clock tree <03_placement.rst>`_
+
+Other records:
+
+- `The lane's tag store and Yosys's SystemVerilog frontend <02_yosys_part_select.rst>`_

@@ -1,0 +1,42 @@
+#!/bin/sh
+# Four-state simulation of the control outputs after power-up (Icarus)
+set -eu
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=$(cd "${RTL_DIR:-$repo/rtl}" && pwd)
+build=${BUILD:-$repo/build/tests/four_state}
+seed=${SEED:-1}
+mkdir -p "$build"
+
+# Kit cell wrappers
+python3 "$repo/tests/kit_cells.py" --rtl "$rtl" --out "$build"
+
+# Compile
+# Icarus warns about the kit models' specify blocks and about part selects in always_comb; both are harmless here.
+if ! iverilog -g2012 -o "$build/finch_four_state_tb.vvp" -s finch_four_state_tb \
+    "$repo/tests/four_state/finch_four_state_tb.sv" "$rtl/finch_dec_pkg.sv" \
+    $(ls "$rtl"/*.sv | grep -v '/finch_dec_pkg\.sv$') "$repo"/sim/*.v \
+    -f "$build/kit_cells.f" > "$build/compile.log" 2>&1; then
+  cat "$build/compile.log"
+  echo "FOUR-STATE FAIL: compile"
+  exit 1
+fi
+
+# One simulation for each start, since each begins from power-up
+failed=0
+for start in normal dpll_stopped_low dpll_stopped_high low_rate; do
+  log="$build/$start.log"
+  status=0
+  timeout 300 vvp -n "$build/finch_four_state_tb.vvp" +start="$start" +seed="$seed" +cases="$repo/tests/cases" \
+    > "$log" 2>&1 || status=$?
+  grep -E 'FOUR-STATE|checks' "$log" | head -n 25
+  if [ "$status" -ne 0 ] || ! grep -q "^FOUR-STATE PASS $start\$" "$log" || grep -q 'FOUR-STATE FAIL' "$log"; then
+    echo "four-state $start: FAIL (log in $log)"
+    failed=1
+  fi
+done
+if [ "$failed" -ne 0 ]; then
+  echo "four-state: FAIL"
+  exit 1
+fi
+echo "four-state: PASS"
