@@ -71,7 +71,14 @@ foreach entry [lsort -integer -index 0 $rows] {
   }]]
   foreach span $spans {
     lassign $span distance low high
-    set x [expr {$low + (($site_width - ($low - [[$row getBBox] xMin]) % $site_width) % $site_width)}]
+
+    # Centre what is left on the target, inside the span
+    set need 0
+    foreach inst $pending {
+      set need [expr {$need + [[$inst getMaster] getWidth]}]
+    }
+    set start [expr {max($low, min($high - $need, $target_x - $need / 2))}]
+    set x [expr {$start + (($site_width - ($start - [[$row getBBox] xMin]) % $site_width) % $site_width)}]
     while {[llength $pending] > 0} {
       set inst [lindex $pending 0]
       set cell_width [[$inst getMaster] getWidth]
