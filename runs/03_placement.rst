@@ -45,6 +45,18 @@ fclk miss was a port-to-port path from ``ahb_hresetn`` to ``strm_ready``
 flip-flops. dclk's one miss (-5.7 ps) is within the -50 ps allowed at this
 stage.
 
+After those two fixes the placement was run again (place-2, same flow,
+``strm_ready`` from flip-flops and the flow constraints' clock groups), and
+every clock met setup at SS after placement::
+
+    Placed: die 374.436 x 188.460 um, core 370.116 x 184.140 um
+    Placed: 79080 cells (taps included), 11252 um2, macros 23468 um2, utilization 50.94%, SLVT 5.0% of cells
+    Placed: dpll_clk  WNS    870.4 ps  TNS        0.0 ps  0 failing endpoints
+    Placed: fclk      WNS    538.8 ps  TNS        0.0 ps  0 failing endpoints
+    Placed: dclk      WNS     20.5 ps  TNS        0.0 ps  0 failing endpoints
+    Placed: pclk      WNS    722.2 ps  TNS        0.0 ps  0 failing endpoints
+    Placed: test_clk  WNS   6701.0 ps  TNS        0.0 ps  0 failing endpoints
+
 Three synthesis settings were compared at placement on one RTL snapshot:
 
 .. list-table:: Synthesis settings at placement

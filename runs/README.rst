@@ -37,6 +37,15 @@ Liberty views with a 10% derate, so it is an estimate.
      - not run
      - 11,290 (79,160 placed cells with taps)
      - `Placement and trial clock tree <03_placement.rst>`_
+   * - place-2
+     - detailed placement
+     - dclk +20.5, fclk +538.8, pclk +722.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,252 (79,080 placed cells with taps)
+     - `Placement and trial clock tree <03_placement.rst>`_
 
 Other records:
 

@@ -25,13 +25,13 @@ and sign-off runs are the open work listed below.
 | Bench on the RTL | every run passes | 12 of 12 | signoff `bench` |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 71,034 synthesized, 79,160 placed with taps | place-1 |
-| Outline | aspect 2:1 to 2.5:1, long side west to east | 373.7 x 189.0 um die, 2.00 | place-1 |
-| Utilization | 52% | 50.95% after placement | place-1 |
-| Setup at SS after placement | within 5% of each period | dclk -5.7 ps, pclk +793 ps, fclk -470 ps (scan enable, constraint fixed since) | place-1 |
+| Cells | planned 50,000, ceiling 100,000 | 71,034 synthesized, 79,080 placed with taps | place-2 |
+| Outline | aspect 2:1 to 2.5:1, long side west to east | 374.4 x 188.5 um die, core aspect 2.01 | place-2 |
+| Utilization | 52% | 50.94% after placement | place-2 |
+| Setup at SS after placement | within 5% of each period | dclk +20.5 ps, fclk +538.8 ps, pclk +722.2 ps | place-2 |
 | Insertion delay | at most 350 ps each clock | dclk 954 ps, fclk 371 ps, pclk 321 ps (trial tree) | place-1 |
 | Skew | at most 80 ps in each domain | dclk 443 ps, fclk 80 ps, pclk 58 ps (trial tree) | place-1 |
-| SLVT share | at most 25% of instances | 6.3% after placement | place-1 |
+| SLVT share | at most 25% of instances | 5.0% after placement | place-2 |
 | Routing layers | signals M2 to M7, supplies on M8 and M9 | set in the flow; not routed yet | - |
 | Setup and hold in every mode, SS and FF | no negative slack | not run (no routed database) | - |
 | Static IR drop | 3% per rail | not run | - |
