@@ -144,7 +144,11 @@ review of the plan. The status column says what has been run so far.
      - ``ahb_hresetn`` also asserts the dclk domain reset asynchronously, and
        that reset is released by a four-stage synchronizer only after the
        fclk leg has restarted, clearing all dclk state and both FIFOs.
-     - bench run ``reset_ahb``; clock-switching simulation
+     - bench run ``reset_ahb`` (new size written in the first cycles after
+       a reset with a row part-written) passes, but a copy of the design
+       without the fix passes too, because holding dclk in reset while it is
+       disabled clears the same state, and a cut pulse is not modelled in
+       RTL simulation; the fault itself is not shown by any test
    * - 17
      - After a system reset that also stops the PLL, the dpll leg's
        synchronizers keep "dpll selected". The first dpll_clk edge after the
@@ -152,7 +156,8 @@ review of the plan. The status column says what has been run so far.
      - serious
      - ``ahb_hresetn`` asynchronously clears the dpll leg's synchronizers to
        "dpll not selected" and "fclk leg off".
-     - clock-switching simulation with the PLL stopped through a reset
+     - bench run ``low_rate`` (system reset with the PLL stopped);
+       clock-switching simulation with the PLL stopped through a reset
    * - 18
      - A row completed just as its first line strobe arrives: the output stage
        flags underflow while the reader pushes a few entries of the new frame
@@ -162,7 +167,8 @@ review of the plan. The status column says what has been run so far.
      - On the underflow event the reader pushes a resync marker before
        skipping, and the output stage drops through it before it looks for a
        frame's first entry.
-     - bench run ``underflow`` (late row near the strobe)
+     - bench run ``underflow`` (row 0 released in 1 ns steps around the
+       frame's strobe and around one line strobe more than a frame has)
    * - 19
      - A line that must be sent as zeros has no length, because the output
        stage has no copy of the width.
@@ -170,7 +176,7 @@ review of the plan. The status column says what has been run so far.
      - The width goes to pclk and is held while enabled. Every line strobe
        gives exactly width/2 valid cycles, zeros where no data is ready, also
        to complete a line cut by a dclk reset.
-     - bench runs ``underflow``, ``reset_dclk``
+     - bench runs ``underflow``, ``reset_dclk`` (also at width 3,840)
    * - 20
      - On a 16-pixel surface, rows 4 and 8 both carry tag 0 under row numbers
        modulo 4, pass the pair's check together, and row 8 is shown in place
@@ -178,4 +184,5 @@ review of the plan. The status column says what has been run so far.
      - serious
      - Four-bit row numbers counted across frames in the tag and in each
        pair's collecting register.
-     - bench run ``narrow``
+     - bench run ``narrow`` (twenty frames of 16x8, the row number wrapping
+       five times)

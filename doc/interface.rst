@@ -132,12 +132,14 @@ A frame strobe synchronizes the output when the decoded frame that comes next
 is ready to be sent (its first entry is at the head of the output FIFO). The
 frame's lines then carry decoded pixels. A frame strobe that finds nothing
 ready leaves the output unsynchronized, and every line until a later frame
-strobe synchronizes is sent as zeros. Decoded frames are sent in the order in
+strobe synchronizes is sent as zeros. This is not an underflow, even
+when the output was synchronized for the previous frame. Decoded frames are sent in the order in
 which they were decoded, and a decoded frame that meets no synchronizing frame
 strobe waits for one.
 
 An underflow is a line strobe in a synchronized frame whose line is not ready,
-or a line whose data runs out before its end. A line cut short by a dclk reset
+or a line whose data runs out before its end. A line strobe after the frame's
+last line finds the next frame's first entry, and is an underflow too. A line cut short by a dclk reset
 or an AHB reset is such a line, so it also sets STATUS.UNDERFLOW. The line is then completed with
 zeros, STATUS.UNDERFLOW is set, the rest of the frame is sent as zeros, and the
 decoded frame in progress is dropped. Output carries on with the next decoded

@@ -69,7 +69,7 @@ whose activity gives power, test_clk runs at its 10 ns period with
                  spans block rows 0 and 1 so that both line-buffer pairs are written
                  in some of its cycles; PERF must read exactly 4,096.
    low_rate      256x8, three frames. LOW_RATE set in blanking, STATUS.FCLK_LEG        Spec., Clocks and modes; review
-                 awaited, then dpll_clk stopped and pclk at 3.366 ns; switch back to   finding 3
+                 awaited, then dpll_clk stopped and pclk at 3.366 ns; switch back to   findings 3 and 17
                  high rate; then an AHB reset with dpll_clk stopped and LOW_RATE
                  written in the first cycle after it. Then, in high rate and
                  mid-stream, an AHB reset that stops dpll_clk with it; LOW_RATE set
@@ -77,8 +77,10 @@ whose activity gives power, test_clk runs at its 10 ns period with
                  LOW_RATE still set, a frame exact and STATUS showing only FCLK_LEG;
                  LOW_RATE cleared and a frame exact. The stream runs through every
                  switch.
-   narrow        16x8, four frames back to back, line strobes at the minimum spacing   Spec., Surface and stream
-                 of width/2 + 16 cycles.
+   narrow        16x8, four frames back to back, line strobes at the minimum spacing   Spec., Surface and stream,
+                 of width/2 + 16 cycles. Then sixteen more frames back to back with    Dispatcher and block tags;
+                 line strobes 200 to 260 cycles apart, so that the decoder runs ahead  review finding 20
+                 and the 4-bit row number wraps five times in all; every pixel.
    regs          Reset values, read and write with a read in the next transfer,        Interface spec., AHB-Lite
                  ignored writes (narrow HSIZE, not selected, BUSY, IDLE, HREADY low,   slave and Resets; review
                  unmapped addresses, WIDTH and HEIGHT while enabled or ACTIVE),        finding 4
@@ -94,23 +96,38 @@ whose activity gives power, test_clk runs at its 10 ns period with
                  every pixel.
    small_frames  64x4, eight frames back to back with slow line strobes; every pixel.  Review finding 1
    underflow     256x8; block row 2 of frame 0 held back so line 4 finds no data.      Interface spec., Pixel port;
-                 Checks UNDERFLOW clear before and set after, zeros for the rest of    review findings 2 and 9
-                 the frame, W1C, then the next two frames exact with the four-cycle
-                 start on every line.
-   reset_dclk    Four dclk resets of minimum length in mid-traffic (two inside a       Interface spec., Resets;
-                 line, two between lines). ``strm_ready`` low from the fourth fclk     review findings 11 and 12
+                 Checks UNDERFLOW clear before and set after, zeros for the rest of    spec., Output stage; review
+                 the frame, W1C, then the next two frames exact with the four-cycle    findings 2, 9, 18 and 19
+                 start on every line. Then 64x4 with the last block of row 0 held and
+                 released at a lead before the frame strobe, which a search sets to
+                 where the frame is just in time, and then from 14 ns before to 4 ns
+                 after that in 1 ns steps. The frame must be whole without UNDERFLOW,
+                 or zeros from some pair on with UNDERFLOW, or all zeros, and the
+                 next frame strobe must show the held frame (only if none of it was
+                 shown) or the next one, exact from its first pixel. The same sweep
+                 around one line strobe more than a synchronized frame has lines,
+                 which must set UNDERFLOW. Then 3840x4: a frame strobe with nothing
+                 ready, and row 1 held back so line 2 underflows; every zero line has
+                 1,920 valid cycles, and the next frame is exact.
+   reset_dclk    Four dclk resets of minimum length in mid-traffic (two inside a       Interface spec., Resets; review
+                 line, two between lines). ``strm_ready`` low from the fourth fclk     findings 11, 12 and 19
                  edge, a new frame offered from the first cycle, ``strm_ready`` up
                  within 16 fclk cycles of release, the line in progress correct then
-                 zeros, the rest of the frame zeros, the next frame exact.
+                 zeros, the rest of the frame zeros, the next frame exact. Then one
+                 dclk reset inside line 1 of a 3840x4 frame, after which the rest of
+                 the line and lines 2 and 3 are zeros of 1,920 valid cycles each.
    reset_pclk    Four pclk resets of minimum length (two inside a line, two between    Interface spec., Resets; review
                  lines). Outputs 0 from the first pclk edge after assertion, a line    finding 12
                  strobe at the first, second or third edge after release ignored, a
                  line strobe sampled at the fourth edge after release gives a line of
                  zeros, the next frame exact.
-   reset_ahb     Four AHB resets of four fclk cycles in mid-traffic, the first         Interface spec., Resets;
-                 transfer in the first cycle after release (a read of WIDTH returning  review finding 4
-                 the reset value, or a write of LOW_RATE read back), reset values,
-                 no output while disabled, then reconfiguration and a frame exact.
+   reset_ahb     Four AHB resets of four fclk cycles in mid-traffic, the first         Interface spec., Resets; review
+                 transfer in the first cycle after release (a read of WIDTH returning  findings 4 and 16
+                 the reset value, or a write of LOW_RATE read back), reset values, no
+                 output while disabled, then reconfiguration and a frame exact. Then
+                 twice an AHB reset with block row 1 part-written, and a new WIDTH,
+                 HEIGHT and ENABLE written in the first three cycles after it (256x8
+                 to 64x4, then back); two frames of the new size exact.
    reset_all     Random register, stream and strobe traffic for a seeded time, then    Requirements, Resets;
                  all three resets together at their minimum lengths; then eight more   interface spec., Resets
                  times, the resets swept in 1 ns steps from 1.25 to 8.25 ns after a
@@ -120,11 +137,20 @@ whose activity gives power, test_clk runs at its 10 ns period with
                                                                                        Arithmetic
    ============  ====================================================================  ================================
 
-The case files come from the reference model. The runs take about 2 s
+The case files come from the reference model. The runs take about 4 s
 together in Verilator.
 
+In the row 0 sweeps of the underflow run the bench cannot know in advance
+whether the held frame makes its strobe, so it captures each frame and then
+compares it with every outcome that the specification allows there.
+
 Not covered by the bench: scan shift, which waits for the stitched chains, and
-the live switching simulation, which is one of the project checks below.
+the live switching simulation, which is one of the project checks below. The
+clearing of the dclk domain by ``ahb_hresetn`` cannot be seen at the ports in a
+simulation of the RTL. dclk restarts from fclk at the first edge after the
+release, so the domain always sees CTRL.ENABLE at its reset value and is held
+as if in reset before any write can set it. A copy of the RTL without that
+clearing, or with the sizes copied only on the rising enable, passes every run.
 
 Project checks
 --------------

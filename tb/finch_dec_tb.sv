@@ -21,6 +21,7 @@ module finch_dec_tb;
   localparam int LINE_ZERO = 1;
   localparam int LINE_FADE = 2;
   localparam int LINE_DROP = 3;
+  localparam int LINE_CAPTURE = 4;
 
   localparam logic [63:0] UNLOADED = 64'hDEAD_BEEF_F00D_CAFE;
   localparam int MAX_ERRORS = 20;
@@ -605,6 +606,7 @@ module finch_dec_tb;
   longint last_line_edge = 0;
   int display_line = -1;
   longint lines_checked = 0;
+  logic [63:0] capture_memory [0:8191];
 
   function automatic void check_pixel_pair(LineRecord record, int index);
     logic [63:0] expected;
@@ -632,6 +634,9 @@ module finch_dec_tb;
       return;
     end
     case (record.mode)
+      LINE_CAPTURE: begin
+        capture_memory[record.line * record.pairs + index] = pix_data;
+      end
       LINE_DATA: begin
         if (pix_data !== expected) begin
           fail($sformatf("%s: pix_data %h, expected %h", where, pix_data, expected));
@@ -1132,10 +1137,24 @@ module finch_dec_tb;
   endtask
 
   task automatic test_narrow();
+    int first;
     load_case("w16_h8", 16, 8, 4);
     power_up();
     configure(16, 8, 1'b0);
     run_frames(line_pairs + 16, line_pairs + 16, 3, 0);
+    expect_no_underflow();
+
+    // Sixteen more frames back to back with slow line strobes, so that the decoder runs ahead and the 4-bit row
+    // number wraps four more times
+    first = stream_queue_frame(0);
+    for (int frame = 1; frame < 16; frame++) begin
+      void'(stream_queue_frame(frame % case_frames));
+    end
+    for (int frame = 0; frame < 16; frame++) begin
+      wait_frame_ready(first + frame);
+      display_frame(frame % case_frames, 200, 260, 20, 40);
+    end
+    wait_lines_done();
     expect_no_underflow();
   endtask
 
@@ -1186,10 +1205,186 @@ module finch_dec_tb;
     expect_no_underflow();
   endtask
 
+  // Frame strobe with the first line strobe at the given edge, every pair of the frame captured
+  task automatic capture_frame(longint edge_number, int spacing);
+    for (int i = 0; i < frame_pairs; i++) begin
+      capture_memory[i] = UNLOADED;
+    end
+    for (int line = 0; line < case_height; line++) begin
+      strobe(edge_number, line == 0, 1'b1, LINE_CAPTURE, -1, line);
+      edge_number += spacing;
+    end
+    pixel_next_edge = edge_number;
+    wait_lines_done();
+  endtask
+
+  // Pairs up to the returned index equal the case frame and the rest are zeros; -1 if the capture is neither.
+  function automatic int capture_cut(int case_frame);
+    int cut;
+    cut = frame_pairs;
+    for (int i = 0; i < frame_pairs; i++) begin
+      if (cut == frame_pairs && capture_memory[i] !== pixel_memory[case_frame * frame_pairs + i]) begin
+        cut = i;
+      end
+      if (cut < frame_pairs && capture_memory[i] !== 64'h0) begin
+        return -1;
+      end
+    end
+    return cut;
+  endfunction
+
+  // The last block of row 0 is held and released lead_ns before the frame and first line strobe. The frame is
+  // shown whole, as zeros from some pair on, or as zeros; the next frame strobe must then show the held frame
+  // (only if none of it was shown) or the one after it, exact from its first pixel.
+  task automatic race_trial(int case_frame, real lead_ns, int spacing, output bit whole);
+    int seq;
+    int next_seq;
+    int next_frame;
+    int cut;
+    bit again;
+    longint edge_number;
+    realtime strobe_time;
+    logic [31:0] status;
+    next_frame = (case_frame + 1) % case_frames;
+    seq = stream_queue_frame(case_frame);
+    next_seq = stream_queue_frame(next_frame);
+    stream_hold_seq = seq;
+    stream_hold_beat = row_beats - 4;
+    while (stream_seq != seq || stream_beat != stream_hold_beat) begin
+      @(negedge fclk);
+    end
+    #1000.0;
+    @(negedge pclk);
+    edge_number = later(pixel_next_edge, pclk_edges + 4 + $rtoi(lead_ns * 1000.0 / pclk_period_ps));
+    strobe_time = $realtime + ((pclk_period_ps - pclk_period_ps / 2) + (edge_number - pclk_edges - 1) * pclk_period_ps)
+                  * 1.0e-3;
+    fork
+      begin
+        #(strobe_time - lead_ns - $realtime);
+        stream_hold_seq = -1;
+      end
+      capture_frame(edge_number, spacing);
+    join
+
+    // Held frame and the sticky status
+    status_read(status);
+    cut = capture_cut(case_frame);
+    whole = cut == frame_pairs;
+    if (cut < 0) begin
+      fail($sformatf("row 0 released %0.1f ns before the strobe: frame %0d neither exact nor zeros from a pair on",
+                     lead_ns, case_frame));
+    end else if (whole && status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("row 0 released %0.1f ns before the strobe: UNDERFLOW set, frame shown whole", lead_ns));
+    end else if (cut > 0 && !whole && !status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("row 0 released %0.1f ns before the strobe: frame cut at pair %0d without UNDERFLOW", lead_ns,
+                     cut));
+    end
+    if (status[STATUS_UNDERFLOW]) begin
+      ahb_write(STATUS, 32'h8);
+      ahb_expect(STATUS, 32'h0, 32'h8);
+    end
+
+    // Next frame strobe
+    #2000.0;
+    @(negedge pclk);
+    capture_frame(later(pixel_next_edge, pclk_edges + 2), spacing);
+    again = capture_cut(case_frame) == frame_pairs;
+    if (again && cut != 0) begin
+      fail($sformatf("row 0 released %0.1f ns before the strobe: frame %0d shown again after part of it was shown",
+                     lead_ns, case_frame));
+    end else if (!again && capture_cut(next_frame) != frame_pairs) begin
+      fail($sformatf("row 0 released %0.1f ns before the strobe: the next frame is neither frame %0d nor %0d exact",
+                     lead_ns, case_frame, next_frame));
+    end else if (!again && cut == 0 && !status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("row 0 released %0.1f ns before the strobe: frame %0d dropped without UNDERFLOW", lead_ns,
+                     case_frame));
+    end
+    note($sformatf("row 0 released %0.1f ns before the strobe: %0d of %0d pairs shown, UNDERFLOW %0d, frame %0d next",
+                   lead_ns, cut, frame_pairs, status[STATUS_UNDERFLOW], again ? case_frame : next_frame));
+    if (again) begin
+      wait_frame_ready(next_seq);
+      display_frame(next_frame, spacing, spacing, 5, 20);
+      wait_lines_done();
+    end
+    expect_no_underflow();
+  endtask
+
+  // A synchronized frame gets one line strobe more than the surface has lines, which finds no line and is an
+  // underflow. The last block of the next frame's row 0 is released lead_ns before that strobe, so the reader may
+  // hear of the underflow before or after it pushes the frame's first entries. The next frame strobe must show that
+  // frame or the one after it, exact from its first pixel.
+  task automatic race_extra_line(int case_frame, real lead_ns, int spacing);
+    int seq;
+    int held_frame;
+    int next_frame;
+    bit again;
+    longint start_edge;
+    longint extra_edge;
+    realtime strobe_time;
+    logic [31:0] status;
+    held_frame = (case_frame + 1) % case_frames;
+    next_frame = (case_frame + 2) % case_frames;
+    seq = stream_queue_frame(case_frame);
+    void'(stream_queue_frame(held_frame));
+    void'(stream_queue_frame(next_frame));
+    stream_hold_seq = seq + 1;
+    stream_hold_beat = row_beats - 4;
+    wait_frame_ready(seq);
+    while (stream_seq != seq + 1 || stream_beat != stream_hold_beat) begin
+      @(negedge fclk);
+    end
+    @(negedge pclk);
+    start_edge = later(pixel_next_edge, pclk_edges + 2);
+    extra_edge = start_edge + case_height * spacing;
+    strobe_time = $realtime + ((pclk_period_ps - pclk_period_ps / 2) + (extra_edge - pclk_edges - 1) * pclk_period_ps)
+                  * 1.0e-3;
+    pixel_next_edge = start_edge;
+    fork
+      begin
+        #(strobe_time - lead_ns - $realtime);
+        stream_hold_seq = -1;
+      end
+      begin
+        display_frame(case_frame, spacing, spacing, 0, 0);
+        strobe(extra_edge, 1'b0, 1'b1, LINE_ZERO, case_frame, case_height);
+      end
+    join
+    wait_lines_done();
+    status_read(status);
+    if (!status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("row 0 released %0.1f ns before an extra line strobe: UNDERFLOW not set", lead_ns));
+    end
+    ahb_write(STATUS, 32'h8);
+    ahb_expect(STATUS, 32'h0, 32'h8);
+
+    // Next frame strobe
+    #2000.0;
+    @(negedge pclk);
+    capture_frame(later(pixel_next_edge, pclk_edges + 2), spacing);
+    again = capture_cut(held_frame) == frame_pairs;
+    if (!again && capture_cut(next_frame) != frame_pairs) begin
+      fail($sformatf("row 0 released %0.1f ns before an extra line strobe: next frame neither %0d nor %0d exact",
+                     lead_ns, held_frame, next_frame));
+    end
+    note($sformatf("row 0 released %0.1f ns before an extra line strobe: frame %0d next", lead_ns,
+                   again ? held_frame : next_frame));
+    if (again) begin
+      wait_frame_ready(seq + 2);
+      display_frame(next_frame, spacing, spacing, 5, 20);
+      wait_lines_done();
+    end
+    expect_no_underflow();
+  endtask
+
   task automatic test_underflow();
     int first;
     int spacing;
+    int frame;
+    bit whole;
+    real early;
+    real late;
     logic [31:0] status;
+    watchdog_ns = 400000.0;
     load_case("w256_h8", 256, 8, 3);
     power_up();
     configure(256, 8, 1'b0);
@@ -1233,6 +1428,72 @@ module finch_dec_tb;
     display_frame(1, spacing, spacing + 20, 5, 40);
     wait_frame_ready(first + 2);
     display_frame(2, spacing, spacing + 20, 5, 40);
+    wait_lines_done();
+    expect_no_underflow();
+
+    // Row 0 completed near its frame's first line strobe. A search finds the release lead at which the frame is
+    // just shown whole, then the release is swept over it in 1 ns steps.
+    load_case("w64_h4", 64, 4, 8);
+    configure(64, 4, 1'b0);
+    spacing = 100;
+    frame = 0;
+    early = 2000.0;
+    late = 0.0;
+    race_trial(frame, early, spacing, whole);
+    if (!whole) begin
+      fail("frame not shown whole with row 0 released 2 us before its strobe");
+    end
+    frame = (frame + 2) % case_frames;
+    race_trial(frame, late, spacing, whole);
+    if (whole) begin
+      fail("frame shown whole with row 0 released at its strobe");
+    end
+    while (early - late > 2.0) begin
+      frame = (frame + 2) % case_frames;
+      race_trial(frame, (early + late) / 2.0, spacing, whole);
+      if (whole) begin
+        early = (early + late) / 2.0;
+      end else begin
+        late = (early + late) / 2.0;
+      end
+    end
+    note($sformatf("row 0 released %0.1f ns before the strobe is just in time", early));
+    for (int step = -14; step <= 4; step++) begin
+      frame = (frame + 2) % case_frames;
+      race_trial(frame, early + step, spacing, whole);
+    end
+    for (int step = -14; step <= 4; step++) begin
+      frame = (frame + 3) % case_frames;
+      race_extra_line(frame, early + step, spacing);
+    end
+
+    // Zero lines at the full width: a frame strobe with nothing ready, then row 1 held back so line 2 underflows
+    load_case("w3840_h4", 3840, 4, 1);
+    configure(3840, 4, 1'b0);
+    display_frame(-1, 2200, 2200, 5, 40);
+    first = stream_queue_frame(0);
+    stream_hold_seq = first;
+    stream_hold_beat = row_beats;
+    wait_frame_ready(first);
+    fork
+      display_frame(0, 2200, 2200, 5, 40, 2);
+      begin
+        while (display_line < 2) begin
+          @(negedge pclk);
+        end
+        repeat (20) @(negedge pclk);
+        stream_hold_seq = -1;
+      end
+    join
+    wait_lines_done();
+    status_read(status);
+    if (!status[STATUS_UNDERFLOW]) begin
+      fail("STATUS.UNDERFLOW not set after line 2 of a 3840-pixel frame found no data");
+    end
+    ahb_write(STATUS, 32'h8);
+    first = stream_queue_frame(0);
+    wait_frame_ready(first);
+    display_frame(0, 2200, 2200, 5, 40);
     wait_lines_done();
     expect_no_underflow();
   endtask
@@ -1508,6 +1769,7 @@ module finch_dec_tb;
   endtask
 
   task automatic test_reset_dclk();
+    int offset;
     int shown;
     int upcoming;
     int spacing;
@@ -1539,6 +1801,31 @@ module finch_dec_tb;
       display_frame(frame, spacing, spacing, 5, 200);
       frame = (frame + 1) % case_frames;
     end
+    wait_lines_done();
+
+    // At the full width the rest of line 1 and lines 2 and 3 are 1,920 pairs of zeros each
+    load_case("w3840_h4", 3840, 4, 1);
+    configure(3840, 4, 1'b0);
+    shown = stream_queue_frame(0);
+    wait_frame_ready(shown);
+    fork
+      display_frame(0, 2200, 2200, 5, 40);
+      begin
+        while (display_line < 1) begin
+          @(negedge pclk);
+        end
+        offset = $urandom_range(100, 1800);
+        while (pclk_edges < last_line_edge + 4 + offset) begin
+          @(negedge pclk);
+        end
+        #($urandom_range(0, pclk_period_ps - 1) * 1.0e-3);
+        note($sformatf("dclk reset at pair %0d of line 1 of a 3840-pixel frame", offset));
+        dclk_reset_pulse(0, shown);
+        check_ready_rises();
+      end
+    join
+    wait_frame_ready(shown);
+    display_frame(0, 2200, 2200, 5, 40);
     wait_lines_done();
   endtask
 
@@ -1651,7 +1938,95 @@ module finch_dec_tb;
       display_frame(frame, spacing, spacing, 5, 40);
       frame = (frame + 1) % case_frames;
     end
+    wait_frame_ready(upcoming);
+    display_frame(frame, spacing, spacing, 5, 40);
     wait_lines_done();
+
+    // A new size each time, set before dclk restarts
+    ahb_reset_resize("w64_h4", 64, 4, 8);
+    ahb_reset_resize("w256_h8", 256, 8, 3);
+    ahb_reset_enable();
+  endtask
+
+  // An AHB reset with block row 1 part-written and ENABLE written in the first cycle after it, so the decoder must
+  // run at the reset size of 3840x2160. The first four lines of a 3840-pixel frame must be exact.
+  task automatic ahb_reset_enable();
+    int seq;
+    AhbOp first;
+    seq = stream_queue_frame(0);
+    stream_hold_seq = seq;
+    stream_hold_beat = row_beats + row_beats / 2;
+    while (stream_seq != seq || stream_beat != stream_hold_beat) begin
+      @(negedge fclk);
+    end
+    #1000.0;
+    note("AHB reset with block row 1 part-written, then ENABLE at once");
+    first = ahb_make(1'b1, CTRL, 32'h1);
+    ahb_reset_pulse(4, first);
+    stream_abandon();
+    stream_hold_seq = -1;
+    load_case("w3840_h4", 3840, 4, 1);
+    line_pairs = 1920;
+    ahb_expect(WIDTH, 32'hF00);
+    ahb_expect(HEIGHT, 32'h870);
+    wait_leg(1'b0);
+    low_rate = 1'b0;
+    poll_status(STATUS_ACTIVE, 1'b1, 100, "enable after the AHB reset");
+    pixel_enabled = 1'b1;
+    seq = stream_queue_frame(0);
+    wait_frame_ready(seq);
+    display_frame(0, 2200, 2200, 5, 40);
+    wait_lines_done();
+    expect_no_underflow();
+  endtask
+
+  // An AHB reset with block row 1 part-written, and WIDTH, HEIGHT and the enable written in the first three
+  // transfers after it, before dclk has restarted. Two frames of the new size must then be exact.
+  task automatic ahb_reset_resize(string name, int width, int height, int frames);
+    int seq;
+    AhbOp first;
+    AhbOp second;
+    AhbOp third;
+    seq = stream_queue_frame(0);
+    stream_hold_seq = seq;
+    stream_hold_beat = row_beats + row_beats / 2;
+    while (stream_seq != seq || stream_beat != stream_hold_beat) begin
+      @(negedge fclk);
+    end
+    #1000.0;
+    ahb_idle_wait();
+    #0.01;
+    note($sformatf("AHB reset with block row 1 part-written, then %0dx%0d", width, height));
+    first = ahb_make(1'b1, WIDTH, width);
+    ahb_reset_start(4, first);
+    second = ahb_post(1'b1, HEIGHT, height);
+    third = ahb_post(1'b1, CTRL, 32'h1);
+    wait (ahb_hresetn === 1'b1);
+    #0.01;
+    stream_abandon();
+    stream_hold_seq = -1;
+    ahb_wait(third);
+    if (first.address_edge != ahb_release_edge || second.address_edge != ahb_release_edge + 1
+        || third.address_edge != ahb_release_edge + 2) begin
+      fail("WIDTH, HEIGHT and CTRL were not written in the first three cycles after the AHB reset");
+    end
+    load_case(name, width, height, frames);
+    line_pairs = width / 2;
+    ahb_expect(WIDTH, width);
+    ahb_expect(HEIGHT, height);
+    ahb_expect(CTRL, 32'h1);
+    wait_leg(1'b0);
+    low_rate = 1'b0;
+    poll_status(STATUS_ACTIVE, 1'b1, 100, "enable after the AHB reset");
+    pixel_enabled = 1'b1;
+    seq = stream_queue_frame(0);
+    void'(stream_queue_frame(1));
+    wait_frame_ready(seq);
+    display_frame(0, safe_spacing(), safe_spacing(), 5, 40);
+    wait_frame_ready(seq + 1);
+    display_frame(1, safe_spacing(), safe_spacing(), 5, 40);
+    wait_lines_done();
+    expect_no_underflow();
   endtask
 
   // All resets at once
