@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CORES ?= 8
 CONFIG := signoff/finch_dec.toml
 
-.PHONY: all cases cases-check model-test bench ci early signoff clean
+.PHONY: all cases cases-check model-test bench ci check-vt clean
 
 all: bench
 
@@ -33,6 +33,10 @@ ci: cases-check model-test
 	$(MAKE) ci-place
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
 	$(MAKE) check-floorplan
+
+# Vt mix of a placed or routed database (FLOW_DB=...)
+check-vt:
+	FLOW_DB=$${FLOW_DB:-$(PLACED_ODB)} openroad -no_init -no_splash -exit flow/check_vt.tcl
 
 clean:
 	rm -rf build/*
