@@ -27,6 +27,7 @@ bench:
 
 include flow/flow.mk
 include tests/tests.mk
+include tests/scan.mk
 
 ci: cases-check model-test
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -66,8 +66,29 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # Timing-driven placement and repair add buffers without supply connections.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_clock_mux.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
+# scan_stitch.tcl stitches the sixteen chains by location and ends with the same global_connect.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
 export PLACE_DENSITY ?= 0.62
+
+# Clock tree
+# cts_prepare.tcl sets the clock wire model, splits the clock gates and takes the macro clock pins off; cts_finish.tcl
+# gives each macro its clock buffer, reads the constraints again and repairs setup and hold.
+# Without -no_insertion_delay the tree builder puts the clock gates on a tree of their own and delays the free
+# registers to match it, which cost about 100 ps of insertion in the trial tree.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_GATE_FANOUT ?= 16
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_TEST_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 80
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN ?= 10
+
+# Routing and final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_layers.tcl
 export SKIP_REPORT_METRICS ?= 0

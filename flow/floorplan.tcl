@@ -234,7 +234,7 @@ set all_ports [port_names *]
 set stream_ports [port_names strm_*]
 set ahb_ports [port_names ahb_*]
 set pixel_ports [port_names pix_*]
-set clock_ports [port_names {fclk dpll_clk test_clk}]
+set clock_ports [port_names {dpll_clk test_clk fclk}]
 set pclk_port [port_names pclk]
 set south_ports [port_names {dclk_rst_n pclk_rst_n test_mode scan_en scan_in[*] scan_out[*]}]
 set port_count [expr {[llength $stream_ports] + [llength $ahb_ports] + [llength $pixel_ports]
@@ -243,14 +243,18 @@ if {$port_count != [llength $all_ports]} {
   utl::error FLW 905 "Pin plan covers $port_count of [llength $all_ports] ports."
 }
 
+# place_pin takes the pin's centre, so the clock pins stand half their height above the die edge. They start at the
+# mux and run east, because at 2 um west of it an M7 pin stood under an M9 strap, where the router found no path.
 set east_middle [expr {($column_x(3) + $line_width + $core_ux) / 2.0}]
 set clock_pitch 2.0
-set clock_x [expr {$mux_x - $clock_pitch}]
+set clock_pin_size {0.064 0.512}
+set clock_y [expr {[lindex $clock_pin_size 1] / 2.0}]
+set clock_x $mux_x
 foreach port $clock_ports {
-  place_pin -pin_name $port -layer M7 -location [list $clock_x 0] -pin_size {0.064 0.512}
+  place_pin -pin_name $port -layer M7 -location [list $clock_x $clock_y] -pin_size $clock_pin_size
   set clock_x [expr {$clock_x + $clock_pitch}]
 }
-place_pin -pin_name $pclk_port -layer M7 -location [list $east_middle 0] -pin_size {0.064 0.512}
+place_pin -pin_name $pclk_port -layer M7 -location [list $east_middle $clock_y] -pin_size $clock_pin_size
 
 set_io_pin_constraint -pin_names $stream_ports -region left:*
 set_io_pin_constraint -pin_names $ahb_ports -region top:[format %.3f $margin]-[format %.3f $coef_x]

@@ -11,6 +11,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   SDC_FILE=$(abspath $(FLOW_SDC)) \
+  FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   RESULTS_DIR=$(abspath $(FLOW_BUILD))/results \
   LOG_DIR=$(abspath $(FLOW_BUILD))/logs \
@@ -23,7 +24,7 @@ PLACED_ODB = $(FLOW_BUILD)/results/3_3_place_gp.odb
 
 OPENROAD_FLOW = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-report-placed flow-trial-cts flow-check-floorplan flow-ci flow-clean
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-final flow-final-from-grt flow-report-placed flow-trial-cts flow-check-clocks flow-check-floorplan flow-ci flow-clean
 .PHONY: ci-place check-floorplan
 
 # Stages
@@ -39,6 +40,20 @@ flow-global-place:
 flow-place:
 	$(ORFS) place
 
+flow-cts:
+	$(ORFS) cts
+
+flow-grt:
+	$(ORFS) grt
+
+flow-final:
+	$(ORFS) finish
+
+# Detailed routing to GDS from the present global route, without remaking the earlier stages
+flow-final-from-grt:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Placed figures at the slow corner
 flow-report-placed: flow-place
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/report_placed.log flow/report_placed.tcl
@@ -46,6 +61,19 @@ flow-report-placed: flow-place
 # Trial clock tree on a copy of the placed database
 flow-trial-cts: flow-place
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/trial_cts.log flow/trial_cts.tcl
+
+# Clock insertion delay and skew on the routed database, in every sign-off mode
+CLOCK_CHECK_DB ?= $(FLOW_BUILD)/results/6_final.odb
+CLOCK_CHECK_SPEF ?= $(FLOW_BUILD)/results/6_final.spef
+
+flow-check-clocks:
+	@failed=0; \
+	for mode in high low shift; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(CLOCK_CHECK_DB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) \
+	    $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/check_clocks_$$mode.log flow/check_clocks.tcl > /dev/null || failed=1; \
+	  grep '^check_clocks' $(FLOW_BUILD)/logs/check_clocks_$$mode.log; \
+	done; \
+	exit $$failed
 
 # Floorplan rules on the placed database (FLOW_DB=... for another one)
 flow-check-floorplan:

@@ -1,0 +1,6 @@
+# Supply layer resistance for the final report
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021), so they get the extraction
+# rules' sheet values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
