@@ -98,9 +98,3 @@ set_false_path -hold -from [get_clocks dpll_clk] -to [get_clocks fclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {dclk_rst_n pclk_rst_n}]
 # No removal check, because the synchronizers release the reset in their own clocks.
 set_false_path -hold -from [get_ports {dclk_rst_n pclk_rst_n}]
-
-# Scan ports
-# scan_in reaches only the scan inputs of the first flip-flops of the chains, which scan_en = 0 deselects, and
-# scan_out is read only by the tester in shift, where the shift constraints time both on test_clk.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

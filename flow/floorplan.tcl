@@ -243,18 +243,27 @@ if {$port_count != [llength $all_ports]} {
   utl::error FLW 905 "Pin plan covers $port_count of [llength $all_ports] ports."
 }
 
-# place_pin takes the pin's centre, so the clock pins stand half their height above the die edge. They start at the
-# mux and run east, because at 2 um west of it an M7 pin stood under an M9 strap, where the router found no path.
+# place_pin takes the pin's centre, so the clock pins stand half their height above the die edge, each centred on an
+# M7 track. The detailed router found no path from M7 pins off the track grid (fclk, pclk).
+proc on_track {x grid dbu} {
+  lassign [$grid getGridPatternX 0] origin count step
+  set origin [expr {double($origin) / $dbu}]
+  set pitch [expr {double($step) / $dbu}]
+  return [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
+}
+
+set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
 set east_middle [expr {($column_x(3) + $line_width + $core_ux) / 2.0}]
 set clock_pitch 2.0
 set clock_pin_size {0.064 0.512}
 set clock_y [expr {[lindex $clock_pin_size 1] / 2.0}]
 set clock_x $mux_x
 foreach port $clock_ports {
-  place_pin -pin_name $port -layer M7 -location [list $clock_x $clock_y] -pin_size $clock_pin_size
+  place_pin -pin_name $port -layer M7 -location [list [on_track $clock_x $m7_grid $dbu] $clock_y] -pin_size $clock_pin_size
   set clock_x [expr {$clock_x + $clock_pitch}]
 }
-place_pin -pin_name $pclk_port -layer M7 -location [list $east_middle $clock_y] -pin_size $clock_pin_size
+place_pin -pin_name $pclk_port -layer M7 -location [list [on_track $east_middle $m7_grid $dbu] $clock_y] \
+  -pin_size $clock_pin_size
 
 set_io_pin_constraint -pin_names $stream_ports -region left:*
 set_io_pin_constraint -pin_names $ahb_ports -region top:[format %.3f $margin]-[format %.3f $coef_x]

@@ -13,8 +13,8 @@ signed off in three modes (`high`, `low` and `shift`).
 coefficient column and lanes to the west, the four line-buffer columns to the
 east of the pipes.*
 
-**The design is not signed off.** It is placed, and its clock trees, routing
-and sign-off runs are the open work listed below.
+**The design is not signed off.** It is placed with its scan chains, and its
+clock trees, routing and sign-off runs are the open work listed below.
 
 ## Targets and results
 
@@ -36,7 +36,9 @@ and sign-off runs are the open work listed below.
 | Setup and hold in every mode, SS and FF | no negative slack | not run (no routed database) | - |
 | Static IR drop | 3% per rail | not run | - |
 | DRC, LVS | no class of error beyond a stock block's | not run | - |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | not run yet | - |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact (RTL, not yet the final netlist) | `make switching` |
+| Four-state outputs | no control output unknown after reset | none in four starts (RTL) | `make four-state` |
+| Scan | 16 chains, every bit arrives | 16 chains of 191 to 1,125 flops flushed on a stitched copy of the placed design; not yet on the final netlist | `make scan-flush` |
 
 ## Building
 
@@ -51,6 +53,9 @@ tool. `build/` may be a link to a cache folder.
 | `make bench` | runs the bench on the RTL through `signoff` |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-trial-cts` | a trial clock tree on a copy of the placed database |
+| `make switching`, `make four-state` | the live clock-switching simulation and the four-state reset check |
+| `make scan-flush` | the scan shift simulation through every chain of a netlist |
+| `make check-vt` | the Vt mix of a placed or routed database |
 | `make ci` | the CI test command (below) |
 
 The CI test command is `make ci`, which `.ci/run` calls. It regenerates the test
@@ -75,7 +80,6 @@ holds the placed design to the floorplan rules.
 - Clock trees: the trial dclk tree misses the insertion and skew targets by
   about 600 ps and 360 ps (`runs/03_placement.rst`).
 - Clock-tree synthesis, routing, GDS and the full sign-off in the three modes.
-- Scan chains are swapped in but not stitched; the scan flush simulation waits
-  for them.
-- The live clock-switching simulation and the four-state reset check.
+- The scan flush, the switching simulation and the four-state check on the
+  final netlist (they have run on the placed netlist and on the RTL).
 - Hand-off views (GDS, LEF, Liberty per functional mode, netlist, SPEF, SDC).
