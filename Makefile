@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CORES ?= 8
 CONFIG := signoff/finch_dec.toml
 
-.PHONY: all cases cases-check model-test bench ci check-vt clean
+.PHONY: all cases cases-check model-test bench ci check-vt signoff clean
 
 all: bench
 
@@ -34,6 +34,22 @@ ci: cases-check model-test
 	$(MAKE) ci-place
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
 	$(MAKE) check-floorplan
+
+# Full build to GDS, the sign-off command and the project's own checks. Every check runs, and the target fails at the
+# end if any of them failed.
+FINAL_ODB = $(FLOW_BUILD)/results/6_final.odb
+
+signoff: flow-final
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --out build/signoff/finch_dec || failed="$$failed signoff"; \
+	$(MAKE) flow-check-clocks || failed="$$failed clocks"; \
+	$(MAKE) check-floorplan FLOW_DB=$(FINAL_ODB) || failed="$$failed floorplan"; \
+	$(MAKE) check-vt FLOW_DB=$(FINAL_ODB) || failed="$$failed vt"; \
+	$(MAKE) scan-flush || failed="$$failed scan"; \
+	$(MAKE) switching || failed="$$failed switching"; \
+	$(MAKE) four-state || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # Vt mix of a placed or routed database (FLOW_DB=...)
 check-vt:
