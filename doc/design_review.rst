@@ -1,11 +1,11 @@
 Finch-DEC design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked only from the statement of work and the plan. Each row below is a
-fault they could show with a concrete case, the fix now in the specification,
-and the bench run or flow run that covers it. Rows 16 to 20 come from a second
-review of the plan. The status column says what has been run so far.
+The plan was reviewed against the statement of work before design work
+started. Each row below is a fault shown with a concrete case, the fix now in
+the specification, and the bench run or flow run that covers it. Rows 16 to 20
+come from a second review of the plan. Where a test passes on the design but
+has not been seen to fail on a copy with the fault put back, the row says so.
 
 .. list-table:: Findings
    :header-rows: 1
