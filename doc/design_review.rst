@@ -4,8 +4,9 @@ Finch-DEC design review
 The plan was reviewed against the statement of work before design work
 started. Each row below is a fault shown with a concrete case, the fix now in
 the specification, and the bench run or flow run that covers it. Rows 16 to 20
-come from a second review of the plan. Where a test passes on the design but
-has not been seen to fail on a copy with the fault put back, the row says so.
+come from a second review of the plan. Their tests were also run on copies of
+the design with each fault put back, and row 16 notes that its test did not
+fail there.
 
 .. list-table:: Findings
    :header-rows: 1
