@@ -47,6 +47,25 @@ Liberty views with a 10% derate, so it is an estimate.
      - 11,252 (79,080 placed cells with taps)
      - `Placement and trial clock tree <03_placement.rst>`_
 
+   * - cts-1
+     - clock-tree synthesis and repair
+     - dclk -107
+     - not recorded
+     - -247.7 after 3,900 hold cells
+     - not run
+     - not run
+     - 12,047 (84,347 cells)
+     - `Clock tree, global route and the first detailed routing <04_clock_tree_and_route.rst>`_
+   * - grt-1
+     - global route; detailed routing stopped on DRT-0255
+     - dclk -64.0
+     - not recorded
+     - +9.7 dclk at FF, -56.1 shift capture
+     - 0
+     - not reached
+     - 12,190 (85,945 cells)
+     - `Clock tree, global route and the first detailed routing <04_clock_tree_and_route.rst>`_
+
 Other records:
 
 - `The lane's tag store and Yosys's SystemVerilog frontend <02_yosys_part_select.rst>`_

@@ -13,8 +13,9 @@ signed off in three modes (`high`, `low` and `shift`).
 coefficient column and lanes to the west, the four line-buffer columns to the
 east of the pipes.*
 
-**The design is not signed off.** It is placed, and its scan chains, clock
-trees, routing and sign-off runs are the open work listed below.
+**The design is not signed off.** It is placed, clock-tree synthesized and
+globally routed; its scan chains, clock-tree targets, detailed routing and
+sign-off runs are the open work listed below.
 
 ## Targets and results
 
@@ -29,11 +30,11 @@ trees, routing and sign-off runs are the open work listed below.
 | Outline | aspect 2:1 to 2.5:1, long side west to east | 374.4 x 188.5 um die, core aspect 2.01 | place-2 |
 | Utilization | 52% | 50.94% after placement | place-2 |
 | Setup at SS after placement | within 5% of each period | dclk +20.5 ps, fclk +538.8 ps, pclk +722.2 ps | place-2 |
-| Insertion delay | at most 350 ps each clock | dclk 954 ps, fclk 371 ps, pclk 321 ps (trial tree) | place-1 |
-| Skew | at most 80 ps in each domain | dclk 443 ps, fclk 80 ps, pclk 58 ps (trial tree) | place-1 |
+| Insertion delay | at most 350 ps each clock | dclk 576 ps (611 ps in low), fclk 337 ps, pclk 301 ps, test_clk 659 ps (global-route estimate) | grt-1 |
+| Skew | at most 80 ps in each domain | dclk 239 ps, fclk 225 ps, pclk 93 ps, test_clk 461 ps (global-route estimate) | grt-1 |
 | SLVT share | at most 25% of instances | 5.0% after placement | place-2 |
-| Routing layers | signals M2 to M7, supplies on M8 and M9 | set in the flow; not routed yet | - |
-| Setup and hold in every mode, SS and FF | no negative slack | not run (no routed database) | - |
+| Routing | signals M2 to M7, supplies on M8 and M9, no violation | global route: 0 overflow; detailed routing stopped on DRT-0255 at the macro pins | grt-1 |
+| Setup and hold in every mode, SS and FF | no negative slack | not signed off (no routed database); at global route dclk setup -64 ps at SS, hold +9.7 ps at FF, shift capture -56 ps | grt-1 |
 | Static IR drop | 3% per rail | not run | - |
 | DRC, LVS | no class of error beyond a stock block's | not run | - |
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact (RTL, not yet the final netlist) | `make switching` |
@@ -77,9 +78,12 @@ holds the placed design to the floorplan rules.
 
 ## Open work
 
-- Clock trees: the trial dclk tree misses the insertion and skew targets by
-  about 600 ps and 360 ps (`runs/03_placement.rst`).
-- Clock-tree synthesis, routing, GDS and the full sign-off in the three modes.
+- Clock trees: dclk misses the insertion and skew targets by about 230 ps and
+  160 ps after the clock-tree stage (`runs/04_clock_tree_and_route.rst`); the
+  source path, the line-buffer columns in the tree's way and the gate stage
+  remain.
+- Detailed routing stops on DRT-0255 at the SRAM macros' M4 pins, so there is no
+  routed database, GDS or full sign-off run yet.
 - Scan: `flow/scan_stitch.tcl` stitches sixteen chains at global placement,
   but it stays out of the flow until the functional modes constrain the stitched
   scan ports (the early sign-off run failed on their missing port delays).
