@@ -97,3 +97,14 @@ set_false_path -hold -from [get_clocks dpll_clk] -to [get_clocks fclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {dclk_rst_n pclk_rst_n}]
 # No removal check, because the synchronizers release the reset in their own clocks.
 set_false_path -hold -from [get_ports {dclk_rst_n pclk_rst_n}]
+
+# Scan ports
+# With scan_en at 0 the scan inputs of the flip-flops are deselected, so scan_in reaches nothing, and scan_out shows
+# the last flip-flop of its chain, which nothing outside reads in this mode. Both take half a dclk period on dclk,
+# which clocks 14 of the 16 chains; the chain ends on fclk and pclk reach their scan_out under the crossing bounds
+# above. The shift constraints time these ports on test_clk.
+set dclk_arrival [at_mean_arrival dclk]
+set_input_delay {*}$dclk_arrival -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$dclk_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$dclk_arrival -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$dclk_arrival -min 0 [get_ports {scan_out[*]}]

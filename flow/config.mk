@@ -66,7 +66,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # Timing-driven placement and repair add buffers without supply connections.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)place_clock_mux.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
+# scan_stitch.tcl stitches the sixteen chains by location and ends with the same global_connect.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
 export PLACE_DENSITY ?= 0.62

@@ -65,6 +65,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.760]
 output_ns = [0.0, 0.670]
 
+# In the functional modes the scan ports carry no transfer: scan_en deselects every scan input, and nothing outside
+# reads scan_out. The specification gives them half a dclk period each way, so that every port is constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["high", "low"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]

@@ -13,9 +13,9 @@ signed off in three modes (`high`, `low` and `shift`).
 coefficient column and lanes to the west, the four line-buffer columns to the
 east of the pipes.*
 
-**The design is not signed off.** It is placed, clock-tree synthesized and
-globally routed; its scan chains, clock-tree targets, detailed routing and
-sign-off runs are the open work listed below.
+**The design is not signed off.** It is placed with its scan chains,
+clock-tree synthesized and globally routed; its clock-tree targets, detailed
+routing and sign-off runs are the open work listed below.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ sign-off runs are the open work listed below.
 | DRC, LVS | no class of error beyond a stock block's | not run | - |
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact (RTL, not yet the final netlist) | `make switching` |
 | Four-state outputs | no control output unknown after reset | none in four starts (RTL) | `make four-state` |
-| Scan | 16 chains, every bit arrives | 16 chains of 191 to 1,125 flops flushed on a stitched copy of the placed design; stitching is not yet in the flow | `make scan-flush` |
+| Scan | 16 chains, every bit arrives | 16 chains of 191 to 1,125 flops, stitched at global placement, flushed on a stitched placed netlist; not yet on the final netlist | `make scan-flush` |
 
 ## Building
 
@@ -84,9 +84,6 @@ holds the placed design to the floorplan rules.
   remain.
 - Detailed routing stops on DRT-0255 at the SRAM macros' M4 pins, so there is no
   routed database, GDS or full sign-off run yet.
-- Scan: `flow/scan_stitch.tcl` stitches sixteen chains at global placement,
-  but it stays out of the flow until the functional modes constrain the stitched
-  scan ports (the early sign-off run failed on their missing port delays).
 - The scan flush, the switching simulation and the four-state check on the
   final netlist (they have run on a stitched placed netlist and on the RTL).
 - Hand-off views (GDS, LEF, Liberty per functional mode, netlist, SPEF, SDC).
