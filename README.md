@@ -84,6 +84,9 @@ holds the placed design to the floorplan rules.
   remain.
 - Detailed routing stops on DRT-0255 at the SRAM macros' M4 pins, so there is no
   routed database, GDS or full sign-off run yet.
+- In the flow constraints test_clk is not exclusive with dpll_clk, so
+  `test_mode` reaches the dpll leg's recovery checks at -1,062 ps, which the
+  flow's repair cannot fix.
 - The scan flush, the switching simulation and the four-state check on the
   final netlist (they have run on a stitched placed netlist and on the RTL).
 - Hand-off views (GDS, LEF, Liberty per functional mode, netlist, SPEF, SDC).
