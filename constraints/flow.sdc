@@ -44,11 +44,13 @@ if {$tree_built} {
 # pclk never run in scan, so no path between them and test_clk exists in any mode. On the fclk tree, test_clk replaces
 # fclk at the test mux, so the fclk registers never see both either. fclk still runs the dclk mux's leg flops in shift;
 # those few paths to test_clk registers are bounded in the shift constraints, which sign-off reads, and are left out
-# here only so that the flow does not repair scan_en against a 2 ns fclk capture that never happens.
+# here only so that the flow does not repair scan_en against a 2 ns fclk capture that never happens. dpll_clk joins
+# the functional group because the only paths from test_clk to its registers start at test_mode, which every
+# sign-off mode holds constant. Left related, they showed a recovery miss of about 1 ns that the flow then chased.
 if {$tree_built} {
-  set_clock_groups -logically_exclusive -group [get_clocks {test_clk dclk_test}] -group [get_clocks {dclk pclk fclk}]
+  set_clock_groups -logically_exclusive -group [get_clocks {test_clk dclk_test}] -group [get_clocks {dclk pclk fclk dpll_clk}]
 } else {
-  set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {dclk pclk fclk}]
+  set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {dclk pclk fclk dpll_clk}]
 }
 
 # On-chip variation
@@ -111,6 +113,13 @@ set_input_delay {*}$test_arrival -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$test_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$test_arrival -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_arrival -min 0 [get_ports {scan_out[*]}]
+
+# The functional modes give the scan ports half a dclk period on dclk as well, so repair sees those paths too.
+set dclk_arrival [at_mean_arrival dclk]
+set_input_delay {*}$dclk_arrival -max 500 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$dclk_arrival -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$dclk_arrival -max 500 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$dclk_arrival -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # South edge, test controls
 # scan_en and test_mode gate and select clocks ahead of every register, so their delays take no reference pin.

@@ -695,6 +695,13 @@ channel has its own write-data register and first read mux, and block rows
 alternate between the channels. The coefficient macros stand in one column,
 mirrored so that their pins face the pipes, with the lanes to the west.
 
+Every macro pin is a 24 nm square on M4, and the pins repeat every three M4
+tracks. The detailed router cannot leave a pin that lies off the track grid, so
+each macro is moved by less than one track pitch from its planned position until
+its pins are centred on the M4 tracks in y and on the M5 tracks in x. The move
+goes south, and in x toward the pin edge, so the back-to-back columns c1 and c2
+never overlap.
+
 Rows beside a macro that are shorter than 14 um get no taps, so every such
 strip is a hard placement blockage. Signals route on M2 to M7. The grid has
 followpins on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9, which carry

@@ -102,8 +102,26 @@ foreach inst $macros {
   set orientation [$inst getOrient]
   set master_name [[$inst getMaster] getName]
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
-  check [expr {($lx - [$core xMin]) % $site_width == 0 && ($ly - [$core yMin]) % $row_height == 0}] \
-    "$name on the placement grid"
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set row_grid [[$inst getBlock] findTrackGrid $pin_layer]
+    set column_grid [[$inst getBlock] findTrackGrid [[$pin_layer getUpperLayer] getUpperLayer]]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set row_origin [$row_grid getGridPatternY 0]
+    set column_origin [$column_grid getGridPatternX 0]
+    if {($pin_y - [lindex $row_origin 0]) % [lindex $row_origin 2] != 0
+        || ($pin_x - [lindex $column_origin 0]) % [lindex $column_origin 2] != 0} {
+      incr off_track
+    }
+  }
+  check [expr {$off_track == 0}] "$name signal pins on the routing tracks ($off_track off them)"
   check [expr {$lx >= [$core xMin] && $ly >= [$core yMin] && $ux <= [$core xMax] && $uy <= [$core yMax]}] \
     "$name inside the core"
   foreach other $macro_boxes {
@@ -394,7 +412,7 @@ foreach net {VDD VSS} {
 # Scan
 set excluded [config_value $flow_dir SCAN_EXCLUDE_PATTERNS]
 
-# scan_en reaches the flops through the port buffer and the repair buffers, so its net is followed through
+# scan_en reaches the flops through the port buffer and the repair and hold buffers, so its net is followed through
 # buffers (never inverters).
 set scan_enable_nets [dict create]
 set pending [list [[$block findBTerm scan_en] getNet]]
@@ -404,7 +422,7 @@ while {[llength $pending] > 0} {
   dict set scan_enable_nets $net 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output != "NULL" && ![dict exists $scan_enable_nets $output]} {
         lappend pending $output

@@ -109,8 +109,50 @@ if {[dict size $line_macros] != 4 || [dict size $coef_macros] != 4} {
     found [dict size $line_macros] and [dict size $coef_macros]."
 }
 
+# A macro's pins must lie on the routing tracks of their layer. The detailed router found no path from the
+# SRAMs' M4 pins while they stood half a pin off the M4 tracks (DRT-0255). Every pin of these macros is on M4 at a
+# pitch of three tracks, so one pin fixes the offset. The move is downward in y, and toward the pin edge in x, so
+# that macros that abut back to back never overlap.
+proc track_offset {position grid_origin pitch} {
+  return [expr {(($position - $grid_origin) % $pitch + $pitch) % $pitch}]
+}
+
+proc snap_pins_to_tracks {inst} {
+  set block [$inst getBlock]
+  set iterm ""
+  foreach candidate [$inst getITerms] {
+    if {[[$candidate getMTerm] getSigType] == "SIGNAL"} {
+      set iterm $candidate
+      break
+    }
+  }
+  set pin_box [$iterm getBBox]
+  set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set via_layer [[$pin_layer getUpperLayer] getUpperLayer]
+  set row_grid [$block findTrackGrid $pin_layer]
+  set column_grid [$block findTrackGrid $via_layer]
+  set row_origin [lindex [$row_grid getGridY] 0]
+  set row_pitch [expr {[lindex [$row_grid getGridY] 1] - $row_origin}]
+  set column_origin [lindex [$column_grid getGridX] 0]
+  set column_pitch [expr {[lindex [$column_grid getGridX] 1] - $column_origin}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set dy [track_offset $pin_y $row_origin $row_pitch]
+  set dx [track_offset $pin_x $column_origin $column_pitch]
+  set macro_box [$inst getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 && $dx != 0} {
+    set dx [expr {$dx - $column_pitch}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $dx}] [expr {$y - $dy}]
+  utl::report "Macro [$inst getName]: pins moved [expr {-$dx}] nm in x and [expr {-$dy}] nm in y onto the\
+    [$pin_layer getName] and [$via_layer getName] tracks"
+}
+
 proc place_on_grid {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  snap_pins_to_tracks $inst
   $inst setPlacementStatus FIRM
 }
 
