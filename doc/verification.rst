@@ -144,8 +144,8 @@ In the row 0 sweeps of the underflow run the bench cannot know in advance
 whether the held frame makes its strobe, so it captures each frame and then
 compares it with every outcome that the specification allows there.
 
-Not covered by the bench: scan shift, which waits for the stitched chains, and
-the live switching simulation, which is one of the project checks below. The
+Not covered by the bench: scan shift and the live switching simulation, which
+are project checks below. The
 clearing of the dclk domain by ``ahb_hresetn`` cannot be seen at the ports in a
 simulation of the RTL. dclk restarts from fclk at the first edge after the
 release, so the domain always sees CTRL.ENABLE at its reset value and is held
@@ -155,9 +155,14 @@ clearing, or with the sizes copied only on the rising enable, passes every run.
 Project checks
 --------------
 
-Two checks of the project's own run outside the bench, in Icarus Verilog with
-the kit's cell models, which ``tests/kit_cells.py`` wraps for the flavours that
-the RTL instantiates.
+The project's own checks run outside the bench with the kit's cell models.
+``tests/kit_cells.py`` wraps the flavours that the RTL instantiates, and
+``tests/netlist_cells.py`` every cell of a netlist. The switching and
+four-state checks run on the RTL and on the routed netlist
+(``build/flow/results/6_final.v`` unless ``NETLIST`` names another), and the
+scan flush runs on the netlist only. The RTL runs and the netlist runs of the
+four-state check and the scan flush use Icarus Verilog. The switching run on
+the netlist uses Verilator, because Icarus would take more than an hour for it.
 
 .. table:: Own checks
 
@@ -175,28 +180,91 @@ the RTL instantiates.
                    starts: normal power-up, dpll_clk stopped low, dpll_clk stopped
                    high, and low rate. Each output is checked at both edges of
                    every cycle for 8 us.
+   Netlist runs    The same two testbenches on the routed netlist. The switching       ``make
+                   bench reads dclk at the output pin of ``u_clock_mux.u_dclk_or``,     switching-netlist``,
+                   which keeps its name through the flow, and the four-state bench     ``make
+                   leaves out ``scan_out``, which in a stitched netlist is the last    four-state-netlist``
+                   flip-flop of a chain and is read only in scan shift.
+   Scan flush      Scan shift through all 16 chains of the stitched netlist, with      ``make scan-flush``
+                   the chain lengths from ``build/flow/reports/scan_chains.txt``.
    ==============  ==================================================================  ==================
 
 The switching check reads the internal dclk net by a hierarchical reference,
 since no port shows it; it is the only internal probe in the project's tests.
-The cells simulate with zero delay, so the 500 ps figure checks the handshake,
-not the gate delays. In the start with dpll_clk stopped high, the dpll leg's
+The cells simulate with zero delay, on the RTL and on the netlist, so the
+500 ps figure checks the handshake through the netlist's own gates, not their
+delays. In the start with dpll_clk stopped high, the dpll leg's
 clock-gate latch never opens and stays unknown; the outputs stay defined, and
 the specification requires the PLL to stop low.
 
+With zero delay, a flip-flop deeper in a clock tree would see the new output of
+a flip-flop nearer the root at the same edge. In Icarus the netlist's
+flip-flops therefore get a clock-to-output delay of 50 ps. Verilator runs the
+kit's flip-flop tables as blocking assignments, so there each flip-flop takes
+its data inputs with a nonblocking assignment at the clock edge and updates
+one scheduling step later. Verilator is two-state and settles the logic once
+in each time step, so the switching bench's checks for an unknown dclk and for
+a glitch of zero width cannot fire on the netlist. Unknown values are the
+four-state check's job, and a cut phase of any width above zero is still
+measured.
+
 .. table:: Results (seed 1)
 
-   ===========  =========================================================
-   Check        Result
-   ===========  =========================================================
-   Switching    PASS: 100 switches, shortest dclk phase 500 ps over
-                340,888 phases, 108 frames checked, 71 to 77 s
-   Four-state   PASS in all four starts, 7 to 13 s together
-   ===========  =========================================================
+   ===========  ============================  =====================================================
+   Check        Design                        Result
+   ===========  ============================  =====================================================
+   Switching    RTL                           PASS: 100 switches, shortest dclk phase 500 ps over
+                                              340,888 phases, 108 frames checked, 71 to 77 s
+   Switching    netlist after global route    PASS: 100 switches, shortest dclk phase 500 ps over
+                                              339,162 phases, 108 frames checked; 254 us simulated
+                                              in 890 s after a build of 1,348 s
+   Switching    final netlist                 PASS: 100 switches, shortest dclk phase 500 ps over
+                                              339,162 phases, 108 frames checked; 254 us simulated
+                                              in 831 s after a build of 1,200 s
+   Four-state   RTL                           PASS in all four starts, 7 to 13 s together
+   Four-state   netlist after global route,   FAIL in all four starts (see below), 13 to 146 s
+                final netlist                 a start
+   Scan flush   netlist after clock tree      PASS: 16 chains of 191 to 1,125 flip-flops,
+                synthesis, final netlist      17,030 in all, 1,285 shift cycles, 97 and 113 s
+   ===========  ============================  =====================================================
 
-Both were seen to fail on broken copies of the RTL: a mux handshake that opens
-the fclk leg without waiting for the dpll leg (low phases down to 188 ps), an
-fclk leg reset straight to enabled (low phases down to 160 ps and dclk unknown
-at power-up), a corrupted reference pixel, and output or status registers
-without reset (unknown ``pix_data`` and ``ahb_hrdata``).
+The netlists are those of one build of the present design. Its final netlist
+(``6_final.v``) does not compile as written, because the clock-tree stage gave
+the nets behind the nine test clock delay cells the names of the cells
+(``test_clock_delay_0`` to ``8``), and Verilog allows no net and instance of one
+name in a module. The scan flush and the four-state check stop there with
+``error: 'test_clock_delay_8' has already been declared in this scope``. The
+clock-tree script now names those nets ``test_clock_delayed_0`` to ``8``, and
+the figures above come from copies of the netlists with the nets renamed so,
+until the next build.
+
+The four-state check fails on the netlist although the RTL passes. In the
+normal, low-rate and dpll_clk stopped low starts ``pix_data`` turns unknown
+with the first line (for example at pclk edge 1,284 of the normal start). The
+cause is the line buffer's ``pair_count``. Synthesis folded its synchronous
+reset into the next-state logic so that, in reset, the next value is formed as
+Q AND NOT Q, which is 0 on silicon but unknown in a four-state simulator when Q
+starts unknown. ``pair_count`` therefore never leaves the unknown state, and
+it reaches ``pix_data`` through the line-buffer reader and the read pointer of
+the output FIFO. With the 20 ``pair_count`` flip-flops forced to a known value
+during reset, the normal start passes. In the start with dpll_clk stopped
+high, dclk itself is unknown in every low phase of the fclk leg, because the
+dpll leg's clock-gate latch never opens, and ``strm_ready`` turns unknown
+when LOW_RATE is set. The RTL treats an edge from unknown to 1 as a clock edge
+and stays defined, the kit's flip-flop models do not. The specification
+requires the PLL to stop low, so this start lies outside it. Both misses stay
+in the check.
+
+The checks were seen to fail on broken copies of the RTL: a mux handshake that
+opens the fclk leg without waiting for the dpll leg (low phases down to
+188 ps), an fclk leg reset straight to enabled (low phases down to 160 ps and
+dclk unknown at power-up), a corrupted reference pixel, and output or status
+registers without reset (unknown ``pix_data`` and ``ahb_hrdata``). The
+switching run on the netlist after global route failed on a copy whose dclk OR
+gate takes fclk ahead of its clock gate (low phases of 247 and 253 ps from the
+first switch to dpll_clk), on a corrupted reference pixel (pair 3 of line 0 of
+frame 0, in every frame that showed it). A run on the netlist after clock tree
+synthesis with four Verilator threads stopped at its former time limit of
+600 s after 44 switches and failed. The netlist runs also fail on a missing
+netlist and on a netlist that does not compile.
 

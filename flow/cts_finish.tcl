@@ -195,7 +195,8 @@ dict for {root pin} $test_inputs {
     set delay [odb::dbInst_create $block $delay_master "test_clock_delay_$delay_index"]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
-    set delayed_net [odb::dbNet_create $block "test_clock_delay_$delay_index"]
+    # Verilog allows no net of an instance's name in one module, so the net is named apart.
+    set delayed_net [odb::dbNet_create $block "test_clock_delayed_$delay_index"]
     $test_input disconnect
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $delayed_net

@@ -209,9 +209,13 @@ module finch_four_state_tb;
     if ($isunknown(ahb_hrdata)) begin
       fail($sformatf("ahb_hrdata is %h at the fclk %s %0d", ahb_hrdata, edge_name, fclk_edges));
     end
+`ifndef NETLIST
+    // In a stitched netlist scan_out is the last flip-flop of each chain, which may be a data flip-flop without
+    // reset. Nothing reads scan_out outside scan shift, so only the RTL's constant 0 is checked.
     if ($isunknown(scan_out)) begin
       fail($sformatf("scan_out is %h at the fclk %s %0d", scan_out, edge_name, fclk_edges));
     end
+`endif
   endtask
 
   // Outputs as they stand after pclk edge pclk_edges

@@ -1,23 +1,38 @@
 #!/bin/sh
-# Four-state simulation of the control outputs after power-up (Icarus)
+# Four-state simulation of the control outputs after power-up, on the RTL or on a netlist (NETLIST=...), in Icarus
 set -eu
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${RTL_DIR:-$repo/rtl}" && pwd)
 build=${BUILD:-$repo/build/tests/four_state}
 seed=${SEED:-1}
+netlist=${NETLIST:-}
 mkdir -p "$build"
 
-# Kit cell wrappers
-python3 "$repo/tests/kit_cells.py" --rtl "$rtl" --out "$build"
+# Kit cell wrappers and the design's sources
+if [ -z "$netlist" ]; then
+  python3 "$repo/tests/kit_cells.py" --rtl "$rtl" --out "$build"
+  design="$rtl/finch_dec_pkg.sv $(ls "$rtl"/*.sv | grep -v '/finch_dec_pkg\.sv$')"
+  cells="$build/kit_cells.f"
+  limit=300
+else
+  if [ ! -f "$netlist" ]; then
+    echo "FOUR-STATE FAIL: no netlist $netlist"
+    exit 1
+  fi
+  echo "netlist $netlist: zero-delay simulation with the kit's cell models and sim/ macro models"
+  python3 "$repo/tests/netlist_cells.py" --netlist "$netlist" --out "$build"
+  design="-DNETLIST $netlist"
+  cells="$build/netlist_cells.f"
+  limit=600
+fi
 
 # Compile
 # Icarus warns about the kit models' specify blocks and about part selects in always_comb; both are harmless here.
 if ! iverilog -g2012 -o "$build/finch_four_state_tb.vvp" -s finch_four_state_tb \
-    "$repo/tests/four_state/finch_four_state_tb.sv" "$rtl/finch_dec_pkg.sv" \
-    $(ls "$rtl"/*.sv | grep -v '/finch_dec_pkg\.sv$') "$repo"/sim/*.v \
-    -f "$build/kit_cells.f" > "$build/compile.log" 2>&1; then
-  cat "$build/compile.log"
+    "$repo/tests/four_state/finch_four_state_tb.sv" $design "$repo"/sim/*.v \
+    -f "$cells" > "$build/compile.log" 2>&1; then
+  tail -n 20 "$build/compile.log"
   echo "FOUR-STATE FAIL: compile"
   exit 1
 fi
@@ -27,9 +42,12 @@ failed=0
 for start in normal dpll_stopped_low dpll_stopped_high low_rate; do
   log="$build/$start.log"
   status=0
-  timeout 300 vvp -n "$build/finch_four_state_tb.vvp" +start="$start" +seed="$seed" +cases="$repo/tests/cases" \
+  begin=$(date +%s)
+  timeout "$limit" vvp -n "$build/finch_four_state_tb.vvp" +start="$start" +seed="$seed" +cases="$repo/tests/cases" \
     > "$log" 2>&1 || status=$?
+  finish=$(date +%s)
   grep -E 'FOUR-STATE|checks' "$log" | head -n 25
+  echo "$start: run time $((finish - begin)) s"
   if [ "$status" -ne 0 ] || ! grep -q "^FOUR-STATE PASS $start\$" "$log" || grep -q 'FOUR-STATE FAIL' "$log"; then
     echo "four-state $start: FAIL (log in $log)"
     failed=1

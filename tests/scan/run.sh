@@ -28,7 +28,7 @@ if [ "$(wc -l < "$build/lengths.txt")" -ne 16 ] || [ "$listed" -ne "$scan_flops"
 fi
 
 # Cell wrappers
-python3 "$repo/tests/scan/netlist_cells.py" --netlist "$netlist" --out "$build"
+python3 "$repo/tests/netlist_cells.py" --netlist "$netlist" --out "$build"
 
 # Compile
 # Icarus warns about the kit models' specify blocks; that is harmless here.

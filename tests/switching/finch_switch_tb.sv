@@ -190,7 +190,12 @@ module finch_switch_tb;
   // dclk phases
   // dclk is the one internal net this testbench reads. It is taken by hierarchical reference because no port of
   // finch_dec shows the generated clock, and it is kept out of the top-level testbench, which checks only ports.
+  // A netlist keeps the name of the mux's output gate but not of its net, so there the gate's output pin is read.
+`ifdef NETLIST
+  wire dclk_probe = dut.\u_clock_mux.u_dclk_or .Y;
+`else
   wire dclk_probe = dut.dclk;
+`endif
 
   bit dclk_watch = 1'b0;
   bit dclk_seen = 1'b0;
