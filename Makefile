@@ -26,6 +26,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/tests.mk
 include tests/scan.mk
 
@@ -35,19 +36,26 @@ ci: cases-check model-test
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
 	$(MAKE) check-floorplan
 
-# Full build to GDS, the sign-off command and the project's own checks. Every check runs, and the target fails at the
-# end if any of them failed.
-FINAL_ODB = $(FLOW_BUILD)/results/6_final.odb
+# Full build to GDS, the timing ECO, the sign-off command and the project's own checks. Every check runs, and the
+# target fails at the end if any of them failed.
+FINAL_RESULTS = $(ECO_BUILD)/results
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 
 signoff: flow-final
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) --out build/signoff/finch_dec || failed="$$failed signoff"; \
-	$(MAKE) flow-check-clocks || failed="$$failed clocks"; \
+	$(MAKE) flow-eco || failed="$$failed eco"; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) -D final=$(FINAL_RESULTS) --out build/signoff/finch_dec || failed="$$failed signoff"; \
+	$(MAKE) flow-check-clocks CLOCK_CHECK_DB=$(FINAL_ODB) CLOCK_CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef || failed="$$failed clocks"; \
 	$(MAKE) check-floorplan FLOW_DB=$(FINAL_ODB) || failed="$$failed floorplan"; \
 	$(MAKE) check-vt FLOW_DB=$(FINAL_ODB) || failed="$$failed vt"; \
-	$(MAKE) scan-flush || failed="$$failed scan"; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan"; \
 	$(MAKE) switching || failed="$$failed switching"; \
+	$(MAKE) switching-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed switching-netlist"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \
+	$(MAKE) four-state-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed four-state-netlist"; \
+	$(MAKE) handoff HANDOFF_DB=$(FINAL_ODB) HANDOFF_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -32,6 +32,11 @@ set_case_analysis 0 [get_pins u_clock_mux.u_fclk_gate/ENA]
 # The dpll leg's enable flip-flops are held cleared too, so that leg is stopped at its clock gate as well.
 set_case_analysis 0 [get_pins u_clock_mux.u_dpll_gate/ENA]
 
+# The leg status flip-flops that the register file reads are held at 0 by the same clear, so STATUS shows both legs
+# off throughout scan.
+set_case_analysis 0 [get_pins u_clock_mux.u_fclk_enable/QN]
+set_case_analysis 0 [get_pins u_clock_mux.u_dpll_seen_sync_b/QN]
+
 source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl
 
@@ -77,6 +82,19 @@ set_false_path -hold -from [get_clocks test_clk] -to [get_clocks fclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks {test_clk dpll_clk}]
 # No hold check, because the capture clocks are asynchronous and the receivers accept any arrival.
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks {test_clk dpll_clk}]
+
+# Crossings from dpll_clk
+# The dpll leg enable reaches fclk only through its synchronizer, as in the functional modes, so it gets a bound only.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks dpll_clk] -to [get_clocks fclk]
+# No hold check, because the capture clock is asynchronous and the synchronizer accepts any arrival.
+set_false_path -hold -from [get_clocks dpll_clk] -to [get_clocks fclk]
+
+# AHB reset copy
+# In scan the copy reaches only the dpll leg's clears, which test mode holds, and the clears of the dclk reset
+# synchronizer and of dclk_enabled. Those are off the chains, and every scan flip-flop ignores their outputs while
+# scan_en is 1. Nothing in shift depends on when the copy takes the port, whose 1,100 ps input delay alone exceeds
+# the 1,000 ps crossing bound.
+set_false_path -from [get_ports ahb_hresetn] -to [get_pins u_clock_mux.u_ahb_reset_copy/D]
 
 # Asynchronous resets
 # dclk_rst_n and pclk_rst_n have no clock and reach only the clears of their reset synchronizers, so they get a bound only.

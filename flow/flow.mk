@@ -24,7 +24,7 @@ PLACED_ODB = $(FLOW_BUILD)/results/3_3_place_gp.odb
 
 OPENROAD_FLOW = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-final flow-final-from-grt flow-report-placed flow-trial-cts flow-check-clocks flow-check-floorplan flow-ci flow-clean
+.PHONY: flow-eco flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-final flow-final-from-grt flow-report-placed flow-trial-cts flow-check-clocks flow-check-floorplan flow-ci flow-clean
 .PHONY: ci-place check-floorplan
 
 # Stages
@@ -53,6 +53,35 @@ flow-final:
 flow-final-from-grt:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Timing ECO on the routed database, then the final report and GDS of the result under build/eco
+ECO_BUILD ?= build/eco
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+ECO_SLEW_MARGIN ?= 10
+ECO_REPAIR ?= 0
+
+ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  SDC_FILE=$(abspath $(FLOW_SDC)) \
+  FLOW_CONSTRAINTS=$(abspath $(FLOW_SDC)) \
+  WORK_HOME=$(abspath $(ECO_BUILD)) \
+  RESULTS_DIR=$(abspath $(ECO_BUILD))/results \
+  LOG_DIR=$(abspath $(ECO_BUILD))/logs \
+  REPORTS_DIR=$(abspath $(ECO_BUILD))/reports \
+  OBJECTS_DIR=$(abspath $(ECO_BUILD))/objects \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+flow-eco:
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_RESULTS=$(abspath $(ECO_BUILD))/results ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REPAIR=$(ECO_REPAIR) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cp $(FLOW_BUILD)/logs/7_eco.log $(ECO_BUILD)/logs/
+	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
+	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
 
 # Placed figures at the slow corner
 flow-report-placed: flow-place

@@ -1,6 +1,9 @@
 """Renders a placed or routed DEF of finch_dec to a PNG with KLayout.
 
-Usage: python3 flow/layout_picture.py DEF PNG [WIDTH_PX]
+Usage: python3 flow/layout_picture.py DEF PNG [WIDTH_PX [LAYERS]]
+
+LAYERS is a comma-separated list of the layers to show, for example M5,M6,M7 on a
+routed DEF, where the lower layers hide everything else.
 """
 
 import os
@@ -13,6 +16,7 @@ import klayout.lay as lay
 def main():
     def_path, png_path = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+    shown = set(sys.argv[4].split(",")) if len(sys.argv) > 4 else None
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
     # LEF views of the technology, the cells and the two macros
@@ -36,6 +40,17 @@ def main():
     view.set_config("text-visible", "false")
     view.load_layout(def_path, options, True)
     view.max_hier()
+
+    # Layer selection
+    if shown is not None:
+        layout = view.cellview(0).layout()
+        node = view.begin_layers()
+        while not node.at_end():
+            properties = node.current()
+            info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+            name = info.name.split(".")[0] if info is not None and info.name else ""
+            properties.visible = name in shown
+            node.next()
     box = view.cellview(0).layout().top_cell().dbbox()
     view.zoom_box(box)
     height = int(width * box.height() / box.width())

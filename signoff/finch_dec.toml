@@ -1,10 +1,17 @@
 include = "signoff/finch_dec.limits.toml"
 design = "design.json"
 
+# A flat block of about 90,000 cells: the gate-level runs, extraction and the decks take several times a small block's time.
+patience = 3
+
+# The routed database and GDS: the flow's, or the timing ECO's with -D final=build/eco/results
+[vars]
+final = "build/flow/results"
+
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -174,3 +181,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after floorplan, and the RTL ties scan_out low"
+
+# Outline at RTL freeze: a die of 374.436 x 188.460 um around a core of 370.116 x 184.140 um, sized for 52%
+# utilization at an aspect of 2.01
+
+[[goal]]
+figure = "die_area_um2"
+max = 70566.3
+
+# Netlist structure
+# The AHB port is 32 bits wide and the registers are narrower, so the upper read-data bits are tied low and the
+# upper write-data bits are not read. Every access is a word (HADDR[1:0] unused), and only HTRANS[1] tells an
+# active transfer from an idle one. Transfers never wait or fail, so HREADYOUT is 1 and HRESP is OKAY.
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]", "ahb_hreadyout", "ahb_hresp"]
+reason = "registers are at most 16 bits wide, and the slave has no wait state and no error response"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word accesses only, HTRANS[1] alone marks an active transfer, and no register field lies above bit 11"
