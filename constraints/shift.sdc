@@ -89,13 +89,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks dpll_clk] -to [get_cl
 # No hold check, because the capture clock is asynchronous and the synchronizer accepts any arrival.
 set_false_path -hold -from [get_clocks dpll_clk] -to [get_clocks fclk]
 
-# AHB reset copy
-# In scan the copy reaches only the dpll leg's clears, which test mode holds, and the clears of the dclk reset
-# synchronizer and of dclk_enabled. Those are off the chains, and every scan flip-flop ignores their outputs while
-# scan_en is 1. Nothing in shift depends on when the copy takes the port, whose 1,100 ps input delay alone exceeds
-# the 1,000 ps crossing bound.
-set_false_path -from [get_ports ahb_hresetn] -to [get_pins u_clock_mux.u_ahb_reset_copy/D]
-
 # Asynchronous resets
 # dclk_rst_n and pclk_rst_n have no clock and reach only the clears of their reset synchronizers, so they get a bound only.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {dclk_rst_n pclk_rst_n}]

@@ -228,15 +228,17 @@ measured.
                 synthesis, final netlist      17,030 in all, 1,285 shift cycles, 97 and 113 s
    ===========  ============================  =====================================================
 
-The netlists are those of one build of the present design. Its final netlist
-(``6_final.v``) does not compile as written, because the clock-tree stage gave
-the nets behind the nine test clock delay cells the names of the cells
-(``test_clock_delay_0`` to ``8``), and Verilog allows no net and instance of one
-name in a module. The scan flush and the four-state check stop there with
-``error: 'test_clock_delay_8' has already been declared in this scope``. The
-clock-tree script now names those nets ``test_clock_delayed_0`` to ``8``, and
-the figures above come from copies of the netlists with the nets renamed so,
-until the next build.
+The netlists are those of run route-1. Its flow netlist (``6_final.v``) does
+not compile as written, because the clock-tree stage gave the nets behind the
+nine test clock delay cells the names of the cells (``test_clock_delay_0`` to
+``8``), and Verilog allows no net and instance of one name in a module. The scan
+flush and the four-state check stop there with ``error: 'test_clock_delay_8'
+has already been declared in this scope``. The clock-tree script now names
+those nets apart, and the ECO stage renames such nets in an existing database.
+The final-netlist rows above first ran on a copy of the flow netlist renamed
+by text; the scan flush (PASS, 16 chains, 1,285 shift cycles) and the
+four-state check (FAIL in every start, as above) were then run again on the
+ECO stage's netlist (eco-3's database has the same cells and wires).
 
 The four-state check fails on the netlist although the RTL passes. In the
 normal, low-rate and dpll_clk stopped low starts ``pix_data`` turns unknown

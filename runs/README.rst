@@ -66,6 +66,43 @@ Liberty views with a 10% derate, so it is an estimate.
      - 12,190 (85,945 cells)
      - `Clock tree, global route and the first detailed routing <04_clock_tree_and_route.rst>`_
 
+   * - route-1
+     - GDS; sign-off run in every mode
+     - high -64.0, low -61.8 (scan_in to a chain's first scan input); shift -656.6 before the shift constraint fixes
+     - high -0.13 ns over 7 endpoints
+     - -8.5 high and low at FF (36 endpoints), -23.0 shift
+     - 0
+     - 0 (router); deck clean
+     - 12,616 (84,299 cells)
+     - `Macro pins on the routing tracks, and the first routed database <05_macro_pins_and_route.rst>`_
+   * - eco-1
+     - timing ECO on route-1, stopped in detailed routing
+     - -68.1 at the start (flow constraints, extracted)
+     - -158.5 at the start
+     - -5.9 at the start, 745 hold cells added
+     - not run
+     - 1,321,144 at half of the first pass
+     - not recorded
+     - `Macro pins on the routing tracks, and the first routed database <05_macro_pins_and_route.rst>`_
+   * - eco-2
+     - net renaming on route-1 after an extraction, final report and GDS
+     - as route-1
+     - as route-1
+     - as route-1
+     - 0
+     - 23 database shapes missing from the GDS (LVS)
+     - as route-1
+     - `Macro pins on the routing tracks, and the first routed database <05_macro_pins_and_route.rst>`_
+   * - eco-3
+     - net renaming only on route-1, final report and GDS; the signed-off database
+     - see `signoff.csv`
+     - as route-1
+     - see `signoff.csv`
+     - 0
+     - see the record
+     - as route-1
+     - `Macro pins on the routing tracks, and the first routed database <05_macro_pins_and_route.rst>`_
+
 Other records:
 
 - `The lane's tag store and Yosys's SystemVerilog frontend <02_yosys_part_select.rst>`_

@@ -95,19 +95,23 @@ scheme = "synchroniser"
 from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_binary[4]", "u_out_fifo.wr_binary[4]", "u_out_fifo.rd_binary[4]"]
 reason = "FIFO pointers in Gray code, so one bit changes for each push or pop; the top Gray bit equals the top binary bit, and synthesis keeps one register for both"
 
+# In the functional modes the fclk and pclk chains end on scan_out ports that are timed on dclk. These entries come
+# first, so that the synchronizer entries below do not take the chain ends.
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_in_fifo.wr_request", "u_in_fifo.rd_request", "u_out_fifo.wr_request", "u_out_fifo.rd_request", "u_in_fifo.u_wr_seen_sync.stage[0][1]", "u_in_fifo.u_rd_seen_sync.stage[0][1]", "u_out_fifo.u_wr_seen_sync.stage[0][1]", "u_out_fifo.u_rd_seen_sync.stage[0][1]"]
-reason = "FIFO flush requests and their acknowledges, levels held until seen"
+scheme = "other"
+from = ["u_in_fifo.wr_seen_hold", "u_output.pix_data[55]"]
+to = ["scan_out"]
+modes = ["high", "low"]
+reason = "the last flip-flop of the fclk and of the pclk scan chain drives its scan_out port, which nothing outside reads while scan_en is 0"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.rd_toggle"]
-reason = "output FIFO event toggle, one change for each underflow event"
+from = ["u_in_fifo.wr_request", "u_in_fifo.rd_request", "u_out_fifo.wr_request", "u_out_fifo.rd_request", "u_in_fifo.wr_seen_hold", "u_in_fifo.rd_seen_hold", "u_out_fifo.wr_seen_hold", "u_out_fifo.rd_seen_hold"]
+reason = "FIFO flush requests and the registered copies that acknowledge them, levels held until seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ctrl_enable", "u_dclk_enable_sync.stage[0][1]", "u_pclk_enable_sync.stage[0][1]"]
+from = ["u_regs.ctrl_enable", "dclk_enabled", "pclk_enabled"]
 reason = "CTRL.ENABLE and its acknowledges from dclk and pclk, levels"
 
 [[crossing]]
@@ -131,11 +135,15 @@ from = ["u_regs.ctrl_low_rate"]
 modes = ["shift"]
 reason = "in scan the register file runs on test_clk, and CTRL.LOW_RATE enters the fclk leg through its synchronizer"
 
+# The enable flip-flops of dclk and pclk clear at once with their domain's reset. They are released while their
+# D input is still 0, because the domain's reset synchronizer holds its output for at least two more edges, so the
+# release cannot change them and needs no synchronizer of its own.
 [[crossing]]
 scheme = "other"
-from = ["u_clock_mux.u_dpll_seen_sync_b"]
-modes = ["shift"]
-reason = "test mode holds every flip-flop of the dclk mux cleared, so the leg status that the register file reads is constant in scan"
+from = ["dclk_rst_n", "pclk_rst_n", "u_clock_mux.u_ahb_reset_copy"]
+to = ["dclk_enabled", "pclk_enabled"]
+modes = ["high", "low"]
+reason = "asynchronous clear of the enable flip-flops, released while the synchronized reset holds their D input at 0"
 
 [[crossing]]
 scheme = "reset"
@@ -153,7 +161,7 @@ reason = "asynchronous pclk reset, asserted at once and released by the two-stag
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_mux.u_ahb_reset_copy"]
-to = ["u_dclk_reset_sync.stage", "u_clock_mux.u_dpll_sync_a", "u_clock_mux.u_dpll_sync_b", "dclk_enabled"]
+to = ["u_dclk_reset_sync.stage", "u_clock_mux.u_dpll_sync_a", "u_clock_mux.u_dpll_sync_b"]
 modes = ["high", "low"]
 reason = "the fclk copy of the AHB reset clears the dpll leg while dpll_clk may be stopped, and asserts the dclk reset, both asynchronously"
 

@@ -7,39 +7,55 @@ raster lines to the blender at two pixels a pclk cycle, a fixed four cycles afte
 each line strobe. It is one flat ASAP7 block at 1.0 GHz with twelve SRAM macros,
 signed off in three modes (`high`, `low` and `shift`).
 
-![Placed layout of finch_dec](doc/img/finch_dec_placed.png)
+![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Placed layout (run place-1, `runs/03_placement.rst`): 373.7 x 189.0 um, the
-coefficient column and lanes to the west, the four line-buffer columns to the
-east of the pipes.*
+*Routed layout, M4 to M7 (run route-1, `runs/05_macro_pins_and_route.rst`):
+374.4 x 188.5 um. The coefficient column stands at x = 105 um among the lanes, the
+four line-buffer columns fill the east half, and their 256-bit buses fill the
+channels between the columns. The grid's M5 and M7 straps cross the whole die.
+Drawn by `flow/layout_picture.py` from the routed DEF.*
 
-**The design is not signed off.** It is placed with its scan chains,
-clock-tree synthesized and globally routed; its clock-tree targets, detailed
-routing and sign-off runs are the open work listed below.
+**The design is not signed off.** It is routed to GDS with its scan chains, and
+`signoff run` has run with every check in all three modes. What fails is listed
+in `signoff/pending` with its figure: the clock trees miss their insertion,
+skew and slew targets, a few scan-input and shift paths miss timing, and the
+four-state check fails on the gate-level netlist.
 
 ## Targets and results
 
+Figures from run route-1 come from the sign-off run on its database unless the
+row says otherwise. Every figure that touches an SRAM macro rests on the macros'
+typical-only timing views and is an estimate.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decode capacity | at least 2,000 px per 1,000 dclk cycles | 2,000 | bench `workload` (signoff `bench`) |
+| Decode capacity | at least 2,000 px per 1,000 dclk cycles | 2,000 | signoff `bench` (`workload`) |
 | Fixed latency | first pixel 4 pclk cycles after the strobe, every line | met on every line of every run | all bench runs |
-| Bench on the RTL | every run passes | 12 of 12 | signoff `bench` |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.7% branches | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 71,034 synthesized, 79,080 placed with taps | place-2 |
-| Outline | aspect 2:1 to 2.5:1, long side west to east | 374.4 x 188.5 um die, core aspect 2.01 | place-2 |
-| Utilization | 52% | 50.94% after placement | place-2 |
-| Setup at SS after placement | within 5% of each period | dclk +20.5 ps, fclk +538.8 ps, pclk +722.2 ps | place-2 |
-| Insertion delay | at most 350 ps each clock | dclk 576 ps (611 ps in low), fclk 337 ps, pclk 301 ps, test_clk 659 ps (global-route estimate) | grt-1 |
-| Skew | at most 80 ps in each domain | dclk 239 ps, fclk 225 ps, pclk 93 ps, test_clk 461 ps (global-route estimate) | grt-1 |
-| SLVT share | at most 25% of instances | 5.0% after placement | place-2 |
-| Routing | signals M2 to M7, supplies on M8 and M9, no violation | global route: 0 overflow; detailed routing stopped on DRT-0255 at the macro pins | grt-1 |
-| Setup and hold in every mode, SS and FF | no negative slack | not signed off (no routed database); at global route dclk setup -64 ps at SS, hold +9.7 ps at FF, shift capture -56 ps | grt-1 |
-| Static IR drop | 3% per rail | not run | - |
-| DRC, LVS | no class of error beyond a stock block's | not run | - |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact (RTL, not yet the final netlist) | `make switching` |
-| Four-state outputs | no control output unknown after reset | none in four starts (RTL) | `make four-state` |
-| Scan | 16 chains, every bit arrives | 16 chains of 191 to 1,125 flops, stitched at global placement, flushed on a stitched placed netlist; not yet on the final netlist | `make scan-flush` |
+| Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
+| Cells | planned 50,000, ceiling 100,000 | 71,013 synthesized, 84,299 placed without fill | route-1 |
+| Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east | die 374.436 x 188.460 um (70,566 um2), core 370.116 x 184.140 um, aspect 2.01 | route-1, goal `die_area_um2` |
+| Utilization | 52% at RTL freeze | 50.95% placed, 53.30% routed (cells, taps and macros over the core) | route-1, `make check-floorplan` |
+| SLVT share | at most 25% of instances | 5.7% | route-1, `make check-vt` |
+| Insertion delay | at most 350 ps each clock | dclk 466 ps (517 ps in low), fclk 317 ps, pclk 277 ps, test_clk 559 ps | route-1, `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | dclk 235 ps (240 ps in low), fclk 220 ps, pclk 90 ps, test_clk 249 ps | route-1, `make flow-check-clocks` |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 570,687 um of wire | route-1, signoff `routing` |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | route-1, signoff `drc`, `lvs` |
+| Setup, SS | no negative slack | high -64 ps, low -62 ps (scan_in to the first scan input of a chain), shift -657 ps before the shift constraint fixes | route-1, signoff `slack` |
+| Hold, FF | no negative slack | high and low -8.5 ps (36 endpoints in the line buffer), shift -23 ps | route-1, signoff `slack` |
+| Static IR drop | 3% per rail | see `signoff/pending` | route-1, signoff `ir` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact, on the RTL and on the routed netlist | `make switching`, `make switching-netlist` |
+| Four-state outputs | no control output unknown after reset | RTL: none in four starts; routed netlist: fails in four starts | `make four-state`, `make four-state-netlist` |
+| Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops, 1,285 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
+
+The design is one flat level, so flat timing across a hierarchy, which the
+statement of work asks for where there are hardened blocks, does not apply: the
+sign-off timing already covers every path of the block at once.
+
+RTL freeze: the RTL as of commit 8171a49 (no file under `rtl/` or `sim/` has
+changed since). From here an RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Building
 
@@ -53,10 +69,15 @@ tool. `build/` may be a link to a cache folder.
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make bench` | runs the bench on the RTL through `signoff` |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
-| `make flow-trial-cts` | a trial clock tree on a copy of the placed database |
-| `make switching`, `make four-state` | the live clock-switching simulation and the four-state reset check |
+| `make flow-final` | the flow to the routed database and GDS under `build/flow` |
+| `make flow-eco` | the ECO stage on the routed database, with its final report and GDS, under `build/eco` (`ECO_REPAIR=1` also repairs timing) |
+| `make handoff` | the hand-off views under `build/handoff`: GDS, LEF, Liberty for each functional mode at SS and FF, netlist, SPEF, SDC for each mode |
+| `make signoff` | all of the above from a clean checkout, then `signoff run` in every mode and every project check; fails at the end if anything failed |
+| `make flow-check-clocks` | insertion delay and skew of every clock on a routed database, in every mode |
+| `make switching`, `make switching-netlist` | the live clock-switching simulation on the RTL and on a gate-level netlist |
+| `make four-state`, `make four-state-netlist` | the four-state reset check on the RTL and on a gate-level netlist |
 | `make scan-flush` | the scan shift simulation through every chain of a netlist |
-| `make check-vt` | the Vt mix of a placed or routed database |
+| `make check-vt`, `make check-floorplan` | the Vt mix, and the floorplan, macro, pin and scan rules, of a placed or routed database |
 | `make ci` | the CI test command (below) |
 
 The CI test command is `make ci`, which `.ci/run` calls. It regenerates the test
@@ -71,22 +92,32 @@ holds the placed design to the floorplan rules.
 - `doc/plan.rst`: the specification, with the block format, the transform
   schedule, clocks, resets, floorplan and the derivation of the main sizes.
 - `doc/interface.rst`: ports and registers.
+- `doc/integration.rst`: integration notes and the hand-off views.
 - `doc/design_review.rst`: the review table.
 - `doc/verification.rst`: the reference model, the test cases and the bench's
   runs.
-- `runs/`: the run table and the record of each run that decided something.
+- `runs/`: the run table, the record of each run that decided something, and
+  `signoff.csv`, the main figures of the last full sign-off run.
 
 ## Open work
 
-- Clock trees: dclk misses the insertion and skew targets by about 230 ps and
-  160 ps after the clock-tree stage (`runs/04_clock_tree_and_route.rst`); the
-  source path, the line-buffer columns in the tree's way and the gate stage
-  remain.
-- Detailed routing stops on DRT-0255 at the SRAM macros' M4 pins, so there is no
-  routed database, GDS or full sign-off run yet.
-- In the flow constraints test_clk is not exclusive with dpll_clk, so
-  `test_mode` reaches the dpll leg's recovery checks at -1,062 ps, which the
-  flow's repair cannot fix.
-- The scan flush, the switching simulation and the four-state check on the
-  final netlist (they have run on a stitched placed netlist and on the RTL).
-- Hand-off views (GDS, LEF, Liberty per functional mode, netlist, SPEF, SDC).
+Each item is also a row of `signoff/pending`, with its figure.
+
+- Clock trees: every clock but dpll_clk misses its insertion and skew targets
+  (dclk 466 and 235 ps in high), 188 clock pins exceed sign-off's 60 ps clock
+  slew at TT, and the registers at the scan, fclk and dclk ports sit up to
+  167 ps from their clock's mean arrival. The source path, the east side of the
+  dclk tree behind the line-buffer columns, the gate stage and the dclk mux's
+  leg flip-flops on the bare fclk port are the causes
+  (`runs/04_clock_tree_and_route.rst`, `runs/05_macro_pins_and_route.rst`).
+- Setup in high and low at SS: the scan_in paths to the first scan input of
+  seven chains miss their half-period budget by up to 64 ps. The flow
+  constraints now carry that budget, so the next full run repairs them.
+- Hold at FF in high and low: 36 endpoints in the line buffer miss by up to
+  8.5 ps.
+- The timing ECO stage's repair mode reroutes badly (`runs/05`), so the final
+  database is the flow's own with nets renamed.
+- The four-state check fails on the gate-level netlist: a synthesized reset
+  term of the form Q and not Q stays unknown in simulation.
+- The specification requires the display PLL to stop low; a dpll_clk stopped
+  high leaves the dpll leg's clock-gate latch unknown.
