@@ -88,9 +88,24 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set legal [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}
     && [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
-    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]
-    && ([$box xMin] - [$core xMin]) % [$site getWidth] == 0
-    && ([$box yMin] - [$core yMin]) % [$site getHeight] == 0}]
+    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+
+  # The router reaches a macro pin only on the tracks of its layer and of the layer above.
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set rows [[$block findTrackGrid $pin_layer] getGridPatternY 0]
+    set columns [[$block findTrackGrid [[$pin_layer getUpperLayer] getUpperLayer]] getGridPatternX 0]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {($pin_y - [lindex $rows 0]) % [lindex $rows 2] != 0 || ($pin_x - [lindex $columns 0]) % [lindex $columns 2] != 0} {
+      set legal 0
+    }
+  }
   foreach other $boxes {
     lassign $other lx ly ux uy
     if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
@@ -98,7 +113,7 @@ foreach inst [$block getInsts] {
     }
   }
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  check $legal "$name fixed, inside the core, on the placement grid and clear of other macros"
+  check $legal "$name fixed, inside the core, with its pins on the routing tracks and clear of other macros"
 }
 check [expr {$macros == 12}] "$macros macros placed (12 planned)"
 

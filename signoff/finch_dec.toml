@@ -111,6 +111,11 @@ reason = "FIFO flush requests and the registered copies that acknowledge them, l
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_out_fifo.rd_toggle"]
+reason = "output FIFO event toggle, one change for each underflow event"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_regs.ctrl_enable", "dclk_enabled", "pclk_enabled"]
 reason = "CTRL.ENABLE and its acknowledges from dclk and pclk, levels"
 
