@@ -185,3 +185,53 @@ the flow never saw the scan_in paths that miss setup in high and low. Those
 budgets are now in the flow constraints, and the next full run will repair
 them. Route-1 itself was built before that change, and before the clock-tree
 script named its delay nets apart.
+
+Shift constraints
+-----------------
+
+The sign-off run on route-1 also showed three faults of the shift constraints.
+The dpll leg's crossing into fclk had no hold exception in shift, as it has in
+the functional modes (-20 ps); the leg status flip-flops, which test mode holds
+cleared through their asynchronous set, launched paths to ``ahb_hrdata`` (-310
+ps); and the AHB reset copy is sampled from ``ahb_hresetn``, whose 1,100 ps
+input delay on test_clk alone exceeds the 1,000 ps crossing bound (-657 ps).
+The first two are fixed in the shift constraints (the crossing exceptions of the
+functional modes, and case analysis on the two held flip-flops). A false path
+on the third was tried, and the sign-off's ``constrained`` check then failed
+because the crossing had no bound, so it was removed; that miss stays open, and
+its fix is in the RTL (the copy's input held at 1 in test mode).
+
+Final sign-off run
+------------------
+
+``signoff run`` with every check, in all three modes, on eco-3 (``-D
+final=build/eco/results --record``) ended ``SIGNOFF FAIL`` with 24 checks
+passed::
+
+    SIGNOFF FAIL finch_dec (not signed off): 24 passed; failed: crossings, slack, clocks, electrical
+
+.. list-table:: Sign-off on eco-3
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv, rtl, structure, gatesim
+     - pass (gatesim: 24 of 24 items, the bench on the synthesized and the final netlist)
+   * - placement, macros, grid, routing, drc, lvs
+     - pass; 0 router violations, 570,687 um of wire
+   * - power, ir
+     - pass; 108.3 mW, 1.50% static drop (10.5 mV)
+   * - slack
+     - fail; setup -64.0 ps high, -61.8 ps low, -657.7 ps shift; hold -8.5 ps at FF
+   * - clocks
+     - fail; port arrival up to 167 ps from the mean, clock slew up to 136 ps at TT
+   * - electrical
+     - fail; 13 pins up to 327 ps against 320 ps
+   * - crossings
+     - fail; the output FIFO's toggle entry had been lost in an edit of the
+       configuration, and is restored
+
+Everything that fails is in ``signoff/pending``. ``runs/signoff.csv`` holds the
+run's main figures. Not run on this database: antenna (the kit has no rules),
+and IR drop with real bump positions (sign-off fed each rail at its 17 M9
+straps).

@@ -16,15 +16,19 @@ channels between the columns. The grid's M5 and M7 straps cross the whole die.
 Drawn by `flow/layout_picture.py` from the routed DEF.*
 
 **The design is not signed off.** It is routed to GDS with its scan chains, and
-`signoff run` has run with every check in all three modes. What fails is listed
-in `signoff/pending` with its figure: the clock trees miss their insertion,
-skew and slew targets, a few scan-input and shift paths miss timing, and the
-four-state check fails on the gate-level netlist.
+`signoff run` has run with every check in all three modes on that database
+(eco-3): 24 checks pass, among them equivalence, gate-level simulation of every
+bench run, DRC, LVS, IR drop and power. What fails is listed in
+`signoff/pending` with its figure: the clock trees miss their insertion, skew,
+slew and port-arrival targets, a few scan-input, line-buffer and shift paths miss
+timing, 13 pins miss the slew limit by up to 7 ps, and the four-state check
+fails on the gate-level netlist.
 
 ## Targets and results
 
-Figures from run route-1 come from the sign-off run on its database unless the
-row says otherwise. Every figure that touches an SRAM macro rests on the macros'
+Figures come from the sign-off run on eco-3 (route-1 with nine nets renamed, no
+other change) unless the row says otherwise; `runs/signoff.csv` holds its main
+figures. Every figure that touches an SRAM macro rests on the macros'
 typical-only timing views and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -40,14 +44,21 @@ typical-only timing views and is an estimate.
 | SLVT share | at most 25% of instances | 5.7% | route-1, `make check-vt` |
 | Insertion delay | at most 350 ps each clock | dclk 466 ps (517 ps in low), fclk 317 ps, pclk 277 ps, test_clk 559 ps | route-1, `make flow-check-clocks` |
 | Skew | at most 80 ps in each domain | dclk 235 ps (240 ps in low), fclk 220 ps, pclk 90 ps, test_clk 249 ps | route-1, `make flow-check-clocks` |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 570,687 um of wire | route-1, signoff `routing` |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | route-1, signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high -64 ps, low -62 ps (scan_in to the first scan input of a chain), shift -657 ps before the shift constraint fixes | route-1, signoff `slack` |
-| Hold, FF | no negative slack | high and low -8.5 ps (36 endpoints in the line buffer), shift -23 ps | route-1, signoff `slack` |
-| Static IR drop | 3% per rail | see `signoff/pending` | route-1, signoff `ir` |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 570,687 um of wire, no M8 or M9 signal wire | eco-3, signoff `routing` |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | eco-3, signoff `drc`, `lvs` |
+| Setup, SS | no negative slack | high -64 ps, low -62 ps (scan_in to the first scan input of a chain), shift -658 ps (AHB reset copy) | eco-3, signoff `slack` |
+| Hold, FF | no negative slack | -8.5 ps in every mode (36 endpoints in the line buffer) | eco-3, signoff `slack` |
+| Slew | Liberty's 320 ps | 327 ps worst, 13 pins over at FF | eco-3, signoff `electrical` |
+| Static IR drop | 3% per rail | 1.50% (10.5 mV), fed at the 17 M9 straps of each rail | eco-3, signoff `ir` |
+| Power | no target | 108.3 mW at the workload, 82.5 mW of it in the macros' stated figures | eco-3, signoff `power` |
+| Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | eco-3, signoff `equiv`, `gatesim` |
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact, on the RTL and on the routed netlist | `make switching`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; routed netlist: fails in four starts | `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops, 1,285 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
+
+The hand-off views (GDS, LEF abstract, Liberty for high and low at SS and FF,
+scan netlist, SPEF, and the SDC of each mode) were built from eco-3 by
+`make handoff`; `doc/integration.rst` describes them.
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
