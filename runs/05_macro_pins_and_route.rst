@@ -231,7 +231,13 @@ passed::
      - fail; the output FIFO's toggle entry had been lost in an edit of the
        configuration, and is restored
 
-Everything that fails is in ``signoff/pending``. ``runs/signoff.csv`` holds the
+A second run with the toggle entry restored and ``signoff/pending`` in place
+(same database, no ``--record``) ended::
+
+    SIGNOFF OPEN finch_dec (not signed off): 26 passed; open: slack, clocks, electrical
+
+Crossings and the record check (figures within 2% of ``runs/signoff.csv``)
+passed there. Everything that fails is in ``signoff/pending``. ``runs/signoff.csv`` holds the
 run's main figures. Not run on this database: antenna (the kit has no rules),
 and IR drop with real bump positions (sign-off fed each rail at its 17 M9
 straps).

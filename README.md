@@ -17,8 +17,9 @@ Drawn by `flow/layout_picture.py` from the routed DEF.*
 
 **The design is not signed off.** It is routed to GDS with its scan chains, and
 `signoff run` has run with every check in all three modes on that database
-(eco-3): 24 checks pass, among them equivalence, gate-level simulation of every
-bench run, DRC, LVS, IR drop and power. What fails is listed in
+(eco-3), which ends `SIGNOFF OPEN` with 26 checks passed, among them
+equivalence, crossings, gate-level simulation of the bench, DRC, LVS, IR drop
+and power. What fails is listed in
 `signoff/pending` with its figure: the clock trees miss their insertion, skew,
 slew and port-arrival targets, a few scan-input, line-buffer and shift paths miss
 timing, 13 pins miss the slew limit by up to 7 ps, and the four-state check
