@@ -586,7 +586,10 @@ in the first cycle after it rises completes. Its fclk register copy also asserts
 the dclk domain's reset asynchronously, one fclk edge after the port. That reset
 is released by a four-stage synchronizer on dclk, so the dclk logic leaves reset
 only after four clean dclk edges from the restarted fclk leg, whatever a cut
-dclk pulse did to it.
+dclk pulse did to it. In test mode the copy's input is held at 1, so the copy
+stays released through scan: test_mode holds the dpll leg cleared by itself, the
+dclk domain then takes its reset from ``dclk_rst_n`` alone, and the AHB port,
+which is a test_clk input in shift, has no path into fclk.
 
 ``dclk_rst_n`` and ``pclk_rst_n`` are asserted asynchronously and released by
 synchronizers in their own domains. Logic behind a reset uses it synchronously,

@@ -50,6 +50,9 @@ export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
 export CORE_UTILIZATION = 40
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 2.0
+# The core recorded at RTL freeze (route-1), held since: die 374.436 x 188.460 um, die_area_um2 70,566.2.
+export FLOORPLAN_CORE_WIDTH ?= 370.116
+export FLOORPLAN_CORE_HEIGHT ?= 184.140
 export FLOORPLAN_PLACE_GROWTH ?= 1.06
 export FLOORPLAN_CHANNEL_WIDTH ?= 20
 export FLOORPLAN_EAST_WIDTH ?= 24
@@ -88,6 +91,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
   -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN ?= 10
+
+# Global route
+# grt_margins.tcl raises the hold margin for the repair at global route, which the extracted wires erode (route-1:
+# +10.0 ps at global route, -8.5 ps at FF after extraction). The slew margin makes repair_design aim 10% under the
+# 320 ps limit, which route-1 missed by up to 7 ps after extraction.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_margins.tcl
+export GRT_HOLD_SLACK_MARGIN ?= 25
+export SLEW_MARGIN ?= 10
 
 # Routing and final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_layers.tcl

@@ -64,6 +64,18 @@ set taps [expr {($core_height / $row_height) * (2 + ceil($core_width / $tap_pitc
 set core_area [expr {($placed_area + $macro_area + $taps * $tap_area) / $utilization}]
 set core_height [snap_down [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
 set core_width [snap_up [expr {max($core_area / $core_height, $aspect * $core_height)}] $site_width]
+utl::report "Floorplan: sized core [format %.3f $core_width] x [format %.3f $core_height] um"
+# Frozen outline
+# From RTL freeze the outline is held: FLOORPLAN_CORE_WIDTH and FLOORPLAN_CORE_HEIGHT give the core recorded then, and
+# the sizing above is only reported, so that a later netlist change cannot move the die.
+if {[info exists ::env(FLOORPLAN_CORE_WIDTH)] && $::env(FLOORPLAN_CORE_WIDTH) != ""} {
+  set core_width $::env(FLOORPLAN_CORE_WIDTH)
+  set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+  if {abs([snap_up $core_width $site_width] - $core_width) > 1e-6
+      || abs([snap_down $core_height [expr {2 * $row_height}]] - $core_height) > 1e-6} {
+    utl::error FLW 912 "Frozen core $core_width x $core_height um is off the site and double-row grid."
+  }
+}
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -41,9 +41,17 @@ module finch_clock_mux (
 
   // AHB reset copy, 1 while the reset is asserted. ahb_hresetn arrives late in the fclk cycle,
   // so a clear in another clock taken straight from the port could not meet the crossing bound.
+  // Test mode holds the copy's input at 1, so the copy stays released in scan: the dpll leg is
+  // held cleared by test_mode itself, and the dclk domain takes its reset from dclk_rst_n alone.
+  // In shift the port is a test_clk input whose budget alone exceeds the 1,000 ps bound of the
+  // crossing into fclk, and the held input removes that path.
+  logic ahb_reset_copy_input;
+
+  assign ahb_reset_copy_input = ahb_hresetn | test_mode;
+
   DFFHQNx1_ASAP7_75t_SL u_ahb_reset_copy (
     .CLK (fclk),
-    .D   (ahb_hresetn),
+    .D   (ahb_reset_copy_input),
     .QN  (ahb_reset_copy)
   );
 

@@ -7,12 +7,14 @@ table gives the stage each run reached and its main figures at the slow corner
 clocks, and every figure that involves the macros rests on their typical-only
 Liberty views with a 10% derate, so it is an estimate.
 
-The RTL is frozen as of commit 8171a49: no file under ``rtl/`` or ``sim/`` has
-changed since, and route-1 was built from it. Its outline at 52% utilization
-and an aspect of 2.01 is a die of 374.436 x 188.460 um (``die_area_um2`` =
-70,566.2) around a core of 370.116 x 184.140 um, which the sign-off
-configuration holds as a goal. From here an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen as of commit 8171a49, and route-1 was built from it. Its
+outline at 52% utilization and an aspect of 2.01 is a die of 374.436 x 188.460
+um (``die_area_um2`` = 70,566.2) around a core of 370.116 x 184.140 um, which
+the sign-off configuration holds as a goal and the flow now holds as a fixed
+core. From there an RTL change needs a reason from a report, a review or a
+failing test. The one change since is the AHB reset copy's input, held at 1 in
+test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
+(record 05); no run in the table below was built from it.
 
 .. list-table:: Run table
    :header-rows: 1

@@ -65,9 +65,17 @@ The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
 sign-off timing already covers every path of the block at once.
 
-RTL freeze: the RTL as of commit 8171a49 (no file under `rtl/` or `sim/` has
-changed since). From here an RTL change needs a reason from a report, a review
-or a failing test.
+RTL freeze: the RTL as of commit 8171a49. From there an RTL change needs a
+reason from a report, a review or a failing test, and the outline recorded at
+freeze is held by the flow (`FLOORPLAN_CORE_WIDTH` and `FLOORPLAN_CORE_HEIGHT`
+in `flow/config.mk`), so that a later netlist change cannot move the die. One
+change has been made since: the dclk mux's AHB reset copy takes its input held
+at 1 in test mode (`rtl/finch_clock_mux.sv`), for the sign-off report on eco-3,
+where the shift setup check from `ahb_hresetn` to that copy missed by 658 ps
+(`runs/05_macro_pins_and_route.rst`). The bench, the four-state check and the
+switching simulation were run again on the changed RTL and pass; no routed
+database has been built from it yet, so every layout figure above comes from
+the frozen RTL.
 
 ## Building
 
