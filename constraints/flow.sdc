@@ -49,6 +49,11 @@ if {$tree_built} {
 # sign-off mode holds constant. Left related, they showed a recovery miss of about 1 ns that the flow then chased.
 if {$tree_built} {
   set_clock_groups -logically_exclusive -group [get_clocks {test_clk dclk_test}] -group [get_clocks {dclk pclk fclk dpll_clk}]
+  # The same exclusion as false paths. The clock-tree stage reads these constraints again in a session that has already
+  # timed the design, and OpenSTA then leaves dclk_test out of the group above: it timed dclk_test against pclk (-877 ps
+  # at u_out_fifo.rd_binary) and reported 44,100 hold endpoints, where a fresh session reports neither.
+  set_false_path -from [get_clocks dclk_test] -to [get_clocks {dclk pclk fclk dpll_clk}]
+  set_false_path -from [get_clocks {dclk pclk fclk dpll_clk}] -to [get_clocks dclk_test]
 } else {
   set_clock_groups -logically_exclusive -group [get_clocks test_clk] -group [get_clocks {dclk pclk fclk dpll_clk}]
 }

@@ -164,6 +164,97 @@ proc mean_arrival_by_root {} {
   return $means
 }
 
+# fclk leg flip-flops of the dclk mux
+# The nine fclk flip-flops of the dclk mux hang on the fclk port's own net, beside the fclk leg's clock gate, so they
+# are clocked about 170 ps ahead of the fclk tree's registers, which they exchange data with and which read the same
+# AHB ports (route-1: 104 ps against a mean of 271 ps at SS). Delay cells on their clock bring them to within 30 ps
+# below the fclk tree's mean latency. The leg's clock gate stays on the port net, so dclk gains no insertion; the
+# enable then reaches the gate later in the high phase, well ahead of the gate's next low phase. While the tree's
+# latency is read, the fclk test mux is held in its functional leg on its own select inputs, so that neither test_clk
+# nor test_mode's arrival as data reaches the tree; test_mode itself stays free, so the dclk mux's test leg and its
+# generated clock are untouched.
+proc root_net {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set fclk_mux_pins {}
+foreach inst [$block getInsts] {
+  if {[string match *u_fclk_test_mux.u_select [$inst getName]]} {
+    set_case_analysis 1 [get_pins [$inst getName]/A2]
+    set_case_analysis 0 [get_pins [$inst getName]/B2]
+    lappend fclk_mux_pins [$inst getName]/A2 [$inst getName]/B2
+  }
+}
+set fclk_sum 0.0
+set fclk_count 0
+set leg_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {[string match u_clock_mux.* [$inst getName]]} {
+    if {[[root_net [$clock_iterm getNet]] getName] == "fclk"} {
+      lappend leg_flops $inst
+    }
+  } elseif {[string match *u_fclk_test_mux.* [walk_root $clock_iterm]]} {
+    set fclk_sum [expr {$fclk_sum + [arrival [$inst getName]/CLK]}]
+    incr fclk_count
+  }
+}
+if {$fclk_count == 0 || [llength $leg_flops] == 0} {
+  utl::error FLW 911 "fclk tree ($fclk_count registers) or dclk mux leg flip-flops ([llength $leg_flops]) not found."
+}
+set fclk_mean [expr {$fclk_sum / $fclk_count}]
+
+proc leg_latency {flops} {
+  set latest 0.0
+  foreach inst $flops {
+    set latest [expr {max($latest, [arrival [$inst getName]/CLK])}]
+  }
+  return $latest
+}
+
+set sum_x 0
+set sum_y 0
+foreach inst $leg_flops {
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set leg_x [expr {$sum_x / [llength $leg_flops]}]
+set leg_y [expr {$sum_y / [llength $leg_flops]}]
+set leg_start [leg_latency $leg_flops]
+set leg_cells 0
+while {[leg_latency $leg_flops] < $fclk_mean - 30.0 && $leg_cells < 20} {
+  set net [[[lindex $leg_flops 0] findITerm CLK] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TEST_DELAY_CELL)] "fclk_leg_delay_$leg_cells"]
+  $delay setLocation $leg_x $leg_y
+  $delay setPlacementStatus PLACED
+  set delayed_net [odb::dbNet_create $block "fclk_leg_delayed_$leg_cells"]
+  $delayed_net setSigType CLOCK
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed_net
+  foreach inst $leg_flops {
+    set clock_iterm [$inst findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $delayed_net
+  }
+  estimate_parasitics -placement
+  incr leg_cells
+}
+utl::report [format "fclk leg: %d flip-flops from %.0f ps to %.0f ps against the fclk tree's mean of %.0f ps, %d delay cells" \
+  [llength $leg_flops] $leg_start [leg_latency $leg_flops] $fclk_mean $leg_cells]
+foreach pin $fclk_mux_pins {
+  unset_case_analysis [get_pins $pin]
+}
+
 set means [mean_arrival_by_root]
 set test_inputs [dict create u_clock_mux.u_dclk_or C]
 dict for {root mean} $means {

@@ -111,6 +111,24 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - see the record
      - as route-1
      - `Macro pins on the routing tracks, and the first routed database <05_macro_pins_and_route.rst>`_
+   * - cts-e1 to cts-e6
+     - clock-tree stage only, on route-1's placed database: the fclk leg delay, smaller clusters, the old flow constraints, eight threads
+     - -877.4 at the stage's first repair (route-1: -209.8)
+     - -
+     - 44,100 hold endpoints at the first repair (route-1: 18,622); stopped (RSZ-0060 or by hand)
+     - -
+     - -
+     - -
+     - `Reset copy, frozen outline and clock-tree trials after route-1 <06_reset_copy_and_tree_trials.rst>`_
+   * - cts-e7
+     - clock-tree stage only, on route-1's placed database, with the false paths for dclk_test
+     - -209.8 at the first repair, -58.0 after setup repair
+     - -
+     - 18,621 hold endpoints at the first repair
+     - -
+     - -
+     - -
+     - `Reset copy, frozen outline and clock-tree trials after route-1 <06_reset_copy_and_tree_trials.rst>`_
 
 Other records:
 

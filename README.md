@@ -121,8 +121,17 @@ holds the placed design to the floorplan rules.
 
 ## Open work
 
-Each item is also a row of `signoff/pending`, with its figure.
+Each layout item is also a row of `signoff/pending`, with its figure.
 
+- `make signoff` has not yet run end to end from a clean checkout. Trials of
+  the clock-tree stage after route-1 first stopped at the repair's buffer limit:
+  when the stage reads the flow constraints again, OpenSTA leaves the test
+  clock on the dclk tree out of its clock group, and the flow constraints now
+  repeat that exclusion as false paths, after which the stage starts its repair
+  from route-1's figures again (`runs/06_reset_copy_and_tree_trials.rst`).
+- No routed database has been built from the RTL change after freeze (the AHB
+  reset copy in test mode), from the fclk leg delay in the clock-tree stage, or
+  from the margins at global route.
 - Clock trees: every clock but dpll_clk misses its insertion and skew targets
   (dclk 466 and 235 ps in high), 188 clock pins exceed sign-off's 60 ps clock
   slew at TT, and the registers at the scan, fclk and dclk ports sit up to
@@ -130,6 +139,9 @@ Each item is also a row of `signoff/pending`, with its figure.
   dclk tree behind the line-buffer columns, the gate stage and the dclk mux's
   leg flip-flops on the bare fclk port are the causes
   (`runs/04_clock_tree_and_route.rst`, `runs/05_macro_pins_and_route.rst`).
+  The clock-tree stage now delays the leg flip-flops to the fclk tree's mean
+  (`runs/06_reset_copy_and_tree_trials.rst`); the other causes need a change
+  of the tree's structure.
 - Setup in high and low at SS: the scan_in paths to the first scan input of
   seven chains miss their half-period budget by up to 64 ps. The flow
   constraints now carry that budget, so the next full run repairs them.
