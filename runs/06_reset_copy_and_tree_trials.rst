@@ -130,3 +130,27 @@ repair started from 293 setup endpoints at -209.8 ps (``_117165_/ENA``) and
 -58.0 ps on one endpoint (``pclk_width_blocks[1]`` scan input from scan_in,
 whose dclk budget route-1's constraints did not have). The fclk leg delay moved
 the nine flip-flops from 148 ps to 325 ps against the tree's mean of 344 ps.
+The stage then added 7,234 hold cells (route-1: 5,393) and left -119.8 ps of
+hold on shift capture into the output FIFO's pointer synchronizer, as route-1
+did; where the 1,841 further hold cells went was not traced.
+
+The project's clock script, run on e7's clock-tree database with placement
+estimates (SS, mode high; the committed script reads extracted parasitics, so
+these are not its figures), against the same reading of route-1's clock-tree
+database:
+
+.. list-table:: Clock insertion and skew at the clock-tree stage, placement estimate, SS, high (ps)
+   :header-rows: 1
+
+   * - Clock
+     - route-1
+     - e7
+   * - dclk
+     - 539.9 / 264.0
+     - 539.9 / 264.0
+   * - fclk
+     - 361.8 / 235.6 (earliest: the AHB reset copy)
+     - 352.5 / 123.7
+   * - pclk
+     - 326.6 / 101.0
+     - 326.6 / 101.0
