@@ -100,6 +100,11 @@ tool. `build/` may be a link to a cache folder.
 | `make check-vt`, `make check-floorplan` | the Vt mix, and the floorplan, macro, pin and scan rules, of a placed or routed database |
 | `make ci` | the CI test command (below) |
 
+The flow runs at `FLOW_THREADS` threads (4 unless given; route-1 ran at 8),
+and `signoff run` at `CORES` (8 unless given): `make signoff FLOW_THREADS=8
+CORES=8` runs the whole build at eight. A run repeats exactly only at the same thread count, so give the
+same figure to repeat one.
+
 The CI test command is `make ci`, which `.ci/run` calls. It regenerates the test
 cases and compares them with the committed ones, runs the model's self-test, runs
 `signoff run signoff/finch_dec.toml --only lock,design,bench,coverage,mutants`,
