@@ -119,9 +119,10 @@ set_input_delay {*}$test_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$test_arrival -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_arrival -min 0 [get_ports {scan_out[*]}]
 
-# The functional modes give the scan ports half a dclk period on dclk as well, so repair sees those paths too.
+# The functional modes give the scan ports a budget on dclk as well, so repair sees those paths too: a quarter dclk
+# period in, half a period out, as in the sign-off constraints.
 set dclk_arrival [at_mean_arrival dclk]
-set_input_delay {*}$dclk_arrival -max 500 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$dclk_arrival -max 250 -add_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$dclk_arrival -min 0 -add_delay [get_ports {scan_in[*]}]
 set_output_delay {*}$dclk_arrival -max 500 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$dclk_arrival -min 0 -add_delay [get_ports {scan_out[*]}]

@@ -100,11 +100,14 @@ set_false_path -hold -from [get_ports {dclk_rst_n pclk_rst_n}]
 
 # Scan ports
 # With scan_en at 0 the scan inputs of the flip-flops are deselected, so scan_in reaches nothing, and scan_out shows
-# the last flip-flop of its chain, which nothing outside reads in this mode. Both take half a dclk period on dclk,
-# which clocks 14 of the 16 chains; the chain ends on fclk and pclk reach their scan_out under the crossing bounds
-# above. The shift constraints time these ports on test_clk.
+# the last flip-flop of its chain, which nothing outside reads in this mode. Both are timed on dclk, which clocks 14
+# of the 16 chains; the chain ends on fclk and pclk reach their scan_out under the crossing bounds above. scan_out
+# takes half a dclk period. scan_in takes a quarter: its paths to the fclk and pclk chain heads are crossings under
+# the 1,000 ps bound, which also counts the dclk latency of the reference register (about 390 ps at SS), so half a
+# period left them 50 to 64 ps short (eco-3) and blocked hold repair of the shift path to the same heads (full1).
+# The shift constraints time these ports on test_clk.
 set dclk_arrival [at_mean_arrival dclk]
-set_input_delay {*}$dclk_arrival -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$dclk_arrival -max 250 [get_ports {scan_in[*]}]
 set_input_delay {*}$dclk_arrival -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$dclk_arrival -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$dclk_arrival -min 0 [get_ports {scan_out[*]}]

@@ -122,15 +122,18 @@ only the pixel port changes.
    east    strobes             ``pix_frame_start``,                  pclk      in 760        in 1,520
                                ``pix_line_start``
    east    pixels              ``pix_valid``, ``pix_data``           pclk      out 670       out 1,340
-   south   scan chains         ``scan_in``, ``scan_out``             dclk      in/out 500    in/out 500
+   south   scan chains         ``scan_in``, ``scan_out``             dclk      in 250,       in 250,
+                                                                                 out 500       out 500
    ======  ==================  ====================================  ========  ============  ============
 
 In scan shift the functional ports keep their high-rate figures on test_clk, and
 the scan ports take 2,000 ps each way of the 10 ns period. In the functional
-modes the scan ports carry no transfer, and their half dclk period only keeps
-them constrained. ``dclk_rst_n`` and ``pclk_rst_n`` have no clock and are
-bounded at 1,000 ps to their synchronizers. ``test_mode`` and ``scan_en`` are
-static in every mode.
+modes the scan ports carry no transfer, and their budgets on dclk only keep
+them constrained. ``scan_in`` takes a quarter period, because its paths to the
+heads of the fclk and pclk chains cross to those clocks under the 1,000 ps
+bound, which also counts the dclk latency of the reference register.
+``dclk_rst_n`` and ``pclk_rst_n`` have no clock and are bounded at 1,000 ps to
+their synchronizers. ``test_mode`` and ``scan_en`` are static in every mode.
 
 The sign-off constraints drive every input from a BUFx4_ASAP7_75t_R and load
 the west, east and south outputs with 4 fF and the north outputs with 10 fF,

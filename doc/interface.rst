@@ -47,8 +47,8 @@ Ports
 All ports are sampled and driven on the rising edge of their clock. In scan
 shift the scan ports take 2.0 ns of the 10 ns test_clk period each way. In the
 functional modes they carry no transfer, since ``scan_en`` deselects every scan
-input and nothing reads ``scan_out``, and they are given half a dclk period each
-way on dclk.
+input and nothing reads ``scan_out``; on dclk, ``scan_in`` is given a quarter
+and ``scan_out`` half a dclk period.
 
 Stream port
 -----------

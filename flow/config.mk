@@ -94,10 +94,13 @@ export HOLD_SLACK_MARGIN ?= 10
 
 # Global route
 # grt_margins.tcl raises the hold margin for the repair at global route, which the extracted wires erode (route-1:
-# +10.0 ps at global route, -8.5 ps at FF after extraction). The slew margin makes repair_design aim 10% under the
-# 320 ps limit, which route-1 missed by up to 7 ps after extraction.
+# +10.0 ps at global route, -8.5 ps at FF after extraction). 15 ps, not the 18.5 ps that would cover route-1's worst
+# endpoint: on full1's clock-tree database at global route, 3,130 register inputs read under 10 ps of hold slack at
+# FF, 6,327 under 15 ps, 12,520 under 20 ps and 17,525 under 25 ps, and with 25 ps the repair had placed 4,841 cells
+# in 25 minutes without an end in sight. The slew margin makes repair_design aim 10% under the 320 ps limit, which
+# route-1 missed by up to 7 ps after extraction.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_margins.tcl
-export GRT_HOLD_SLACK_MARGIN ?= 25
+export GRT_HOLD_SLACK_MARGIN ?= 15
 export SLEW_MARGIN ?= 10
 
 # Routing and final report

@@ -73,11 +73,16 @@ input_ns = [0.0, 0.760]
 output_ns = [0.0, 0.670]
 
 # In the functional modes the scan ports carry no transfer: scan_en deselects every scan input, and nothing outside
-# reads scan_out. The specification gives them half a dclk period each way, so that every port is constrained.
+# reads scan_out. The specification gives scan_in a quarter and scan_out half a dclk period, so that every port is
+# constrained; scan_in's paths to the fclk and pclk chain heads are crossings under the 1.0 ns bound.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["high", "low"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["high", "low"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
