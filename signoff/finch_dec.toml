@@ -101,10 +101,13 @@ from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_f
 reason = "FIFO pointers in Gray code, so one bit changes for each push or pop; the top Gray bit equals the top binary bit, and synthesis keeps one register for both"
 
 # In the functional modes the fclk and pclk chains end on scan_out ports that are timed on dclk. These entries come
-# first, so that the synchronizer entries below do not take the chain ends.
+# first, so that the synchronizer entries below do not take the chain ends. The scan stitch picks each chain's last
+# flip-flop from the placement, so the entry names every register: only a chain's last flip-flop reaches scan_out,
+# and only the fclk and pclk chains' last flip-flops reach it from another clock (route-1: u_in_fifo.wr_seen_hold and
+# u_output.pix_data[55]; full2: u_underflow_sync.stage[0][1] and u_output.pix_data[5]).
 [[crossing]]
 scheme = "other"
-from = ["u_in_fifo.wr_seen_hold", "u_output.pix_data[55]"]
+from = ["*"]
 to = ["scan_out"]
 modes = ["high", "low"]
 reason = "the last flip-flop of the fclk and of the pclk scan chain drives its scan_out port, which nothing outside reads while scan_en is 0"
