@@ -137,3 +137,60 @@ Against eco-3 (route-1's database):
 - Record failed because the figures moved from eco-3's; the sign-off run below
   records them again.
 
+Sign-off run final-full2
+------------------------
+
+With the crossing entry and the pending rows changed, ``signoff run`` ran again
+on full2's final database with every check (``-j 8``, ``--record``, started at
+21:57 UTC, 42 minutes) and ended ``SIGNOFF OPEN``: 25 checks passed, among them
+crossings (20 of 20), equivalence, the bench on the final netlist, DRC, LVS,
+IR drop and power; slack, clocks and electrical are open, each miss under its
+pending row. ``runs/signoff.csv`` holds its figures.
+
+.. table:: Slack of final-full2 (ps)
+
+   ======  =========  =========  =========  =========
+   Mode    Setup SS   Setup FF   Hold SS    Hold FF
+   ======  =========  =========  =========  =========
+   high    -56.9      +253.0     +20.2      -8.2
+   low     +134.2     +375.0     +20.2      -8.2
+   shift   +786.6     +883.3     -3.0       -8.2
+   ======  =========  =========  =========  =========
+
+The project's own checks, run by ``make signoff`` in full2 on the final
+database and netlist:
+
+- ``make flow-check-clocks``: FAIL in every mode. dclk 470.9 ps insertion and
+  236.6 ps skew in high, 506.1 and 240.8 ps in low; fclk 319.9 and 137.1 ps
+  (route-1: 317 and 220 ps); pclk 265.7 and 76.0 ps, which pass; test_clk 570.0
+  and 247.9 ps in shift.
+- ``make check-floorplan``: PASS, utilization 53.71% (cells and taps
+  13,136 um2, macros 23,468 um2).
+- ``make check-vt``: PASS, SLVT 6,220 of 95,642 instances (6.5%).
+- ``make scan-flush``: PASS, 16 chains, 1,285 shift cycles, on the final netlist.
+- ``make switching`` and ``make switching-netlist``: PASS, 100 switches, shortest
+  phase 500 ps, 108 frames checked, on the RTL and on the final netlist.
+- ``make four-state``: PASS in all four starts on the RTL.
+- ``make four-state-netlist``: FAIL in all four starts on the final netlist,
+  as on eco-3: ``pix_data`` reads unknown from about 2.16 us in the normal
+  start, and each run stops at 20 errors. Not traced on this netlist.
+- ``make handoff``: wrote all 12 views (GDS, LEF, netlist, scan chain list,
+  SPEF, SDC of each mode, Liberty for high and low at SS and FF).
+
+``make signoff`` ended at 22:54 UTC, 4 h 41 min after it started, with
+``make signoff: failed: signoff clocks four-state-netlist``; its own sign-off
+run is the one that failed crossings and record, and final-full2 above replaces
+it.
+
+A clean clone of 5e2bdc8 ran ``make ci`` (CORES=6, empty HOME) and passed in
+26 minutes.
+
+What the next run needs
+-----------------------
+
+- A slew repair after the hold repair at global route, or stronger hold cells on
+  long nets, for the setup and slew misses into the line buffer.
+- The clock-tree structure: dclk's source path, the east half behind the
+  line-buffer columns and the gate stage (records 04 and 05).
+- An ECO stage whose repair does not reroute the whole design (record 05), for
+  the last hold misses.

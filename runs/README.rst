@@ -14,7 +14,7 @@ the sign-off configuration holds as a goal and the flow now holds as a fixed
 core. From there an RTL change needs a reason from a report, a review or a
 failing test. The one change since is the AHB reset copy's input, held at 1 in
 test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
-(record 05); no run in the table below was built from it.
+(record 05); full1 and full2 were built from it.
 
 .. list-table:: Run table
    :header-rows: 1
@@ -129,6 +129,34 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - -
      - -
      - `Reset copy, frozen outline and clock-tree trials after route-1 <06_reset_copy_and_tree_trials.rst>`_
+
+   * - full1
+     - ``make signoff`` from a clean checkout; stopped in the hold repair at global route
+     - -48.3 after the clock-tree stage, -50.9 at global route (scan_in to the pclk chain's first scan input)
+     - -
+     - -99.2 left by the clock-tree stage; -86.5 after 25 minutes of repair at global route (15,546 endpoints)
+     - 0
+     - not reached
+     - -
+     - `The first full run of make signoff from a clean checkout <07_full_run.rst>`_
+   * - grt-t1
+     - global route only, on full1's clock-tree database, with the quarter-period scan_in budget and a 15 ps margin
+     - +1.3 after repair
+     - 0 after repair
+     - +15.0 at FF after 5,736 hold cells (4,587 endpoints)
+     - 0
+     - not reached
+     - -
+     - `The first full run of make signoff from a clean checkout <07_full_run.rst>`_
+   * - full2
+     - ``make signoff`` from a clean checkout: GDS, sign-off run in every mode and every project check
+     - high -56.9 (85 endpoints into the line buffer's write-data registers), low +134.2, shift +786.6
+     - high -1.614 ns over 85 endpoints
+     - -8.2 at FF in every mode (6 endpoints in high and low, 10 in shift), -3.0 at SS in shift
+     - 0
+     - 0 (router); deck clean
+     - 12,895 (87,379 cells)
+     - `The first full run of make signoff from a clean checkout <07_full_run.rst>`_
 
 Other records:
 

@@ -9,27 +9,29 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed layout, M4 to M7 (run route-1, `runs/05_macro_pins_and_route.rst`):
+*Routed layout, M4 to M7 (run full2, `runs/07_full_run.rst`):
 374.4 x 188.5 um. The coefficient column stands at x = 105 um among the lanes, the
 four line-buffer columns fill the east half, and their 256-bit buses fill the
 channels between the columns. The grid's M5 and M7 straps cross the whole die.
 Drawn by `flow/layout_picture.py` from the routed DEF.*
 
-**The design is not signed off.** It is routed to GDS with its scan chains, and
+**The design is not signed off.** `make signoff` has run from a clean checkout
+to a routed database and GDS with its scan chains (run full2), and
 `signoff run` has run with every check in all three modes on that database
-(eco-3), which ends `SIGNOFF OPEN` with 26 checks passed, among them
-equivalence, crossings, gate-level simulation of the bench, DRC, LVS, IR drop
-and power. What fails is listed in
+(run final-full2, after the crossing entry for the chains' ends was corrected),
+ending `SIGNOFF OPEN` with 25 checks passed, among them equivalence, crossings,
+gate-level simulation of the bench, DRC, LVS, IR drop and power. What fails is listed in
 `signoff/pending` with its figure: the clock trees miss their insertion, skew,
-slew and port-arrival targets, a few scan-input, line-buffer and shift paths miss
-timing, 13 pins miss the slew limit by up to 7 ps, and the four-state check
-fails on the gate-level netlist.
+slew and dclk port-arrival targets, 85 paths into the line buffer's write-data
+registers miss setup in high by up to 57 ps, a few shift paths miss hold by up
+to 8 ps, 70 pins miss the slew limit, and the four-state check fails on the
+gate-level netlist.
 
 ## Targets and results
 
-Figures come from the sign-off run on eco-3 (route-1 with nine nets renamed, no
-other change) unless the row says otherwise; `runs/signoff.csv` holds its main
-figures. Every figure that touches an SRAM macro rests on the macros'
+Figures come from full2, the `make signoff` run on commit 305bb0d, and its
+sign-off run on the routed database, unless the row says otherwise;
+`runs/signoff.csv` holds the main figures. Every figure that touches an SRAM macro rests on the macros'
 typical-only timing views and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -39,27 +41,27 @@ typical-only timing views and is an estimate.
 | Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 71,013 synthesized, 84,299 placed without fill | route-1 |
+| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 87,379 placed without fill | full2, signoff `design`, `size` |
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east | die 374.436 x 188.460 um (70,566 um2), core 370.116 x 184.140 um, aspect 2.01 | route-1, goal `die_area_um2` |
-| Utilization | 52% at RTL freeze | 50.95% placed, 53.30% routed (cells, taps and macros over the core) | route-1, `make check-floorplan` |
-| SLVT share | at most 25% of instances | 5.7% | route-1, `make check-vt` |
-| Insertion delay | at most 350 ps each clock | dclk 466 ps (517 ps in low), fclk 317 ps, pclk 277 ps, test_clk 559 ps | route-1, `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | dclk 235 ps (240 ps in low), fclk 220 ps, pclk 90 ps, test_clk 249 ps | route-1, `make flow-check-clocks` |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 570,687 um of wire, no M8 or M9 signal wire | eco-3, signoff `routing` |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | eco-3, signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high -64 ps, low -62 ps (scan_in to the first scan input of a chain), shift -658 ps (AHB reset copy) | eco-3, signoff `slack` |
-| Hold, FF | no negative slack | -8.5 ps in every mode (36 endpoints in the line buffer) | eco-3, signoff `slack` |
-| Slew | Liberty's 320 ps | 327 ps worst, 13 pins over at FF | eco-3, signoff `electrical` |
-| Static IR drop | 3% per rail | 1.50% (10.5 mV), fed at the 17 M9 straps of each rail | eco-3, signoff `ir` |
-| Power | no target | 108.3 mW at the workload, 82.5 mW of it in the macros' stated figures | eco-3, signoff `power` |
-| Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | eco-3, signoff `equiv`, `gatesim` |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact, on the RTL and on the routed netlist | `make switching`, `make switching-netlist` |
-| Four-state outputs | no control output unknown after reset | RTL: none in four starts; routed netlist: fails in four starts | `make four-state`, `make four-state-netlist` |
-| Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops, 1,285 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
+| Utilization | 52% at RTL freeze | 53.71% routed (cells and taps 13,136 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | full2, `make check-floorplan` |
+| SLVT share | at most 25% of instances | 6.5% (6,220 of 95,642) | full2, `make check-vt` |
+| Insertion delay | at most 350 ps each clock | dclk 471 ps (506 ps in low), fclk 320 ps, pclk 266 ps, test_clk 570 ps | full2, `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | dclk 237 ps (241 ps in low), fclk 137 ps, pclk 76 ps, test_clk 248 ps | full2, `make flow-check-clocks` |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 584,735 um of wire, no M8 or M9 signal wire | full2, signoff `routing` |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | full2, signoff `drc`, `lvs` |
+| Setup, SS | no negative slack | high -57 ps (85 endpoints into the line buffer's write-data registers), low +134 ps, shift +787 ps | full2, signoff `slack` |
+| Hold, FF | no negative slack | -8.2 ps in every mode (6 endpoints in high and low, 10 in shift, in the line buffer); at SS, shift -3.0 ps on one scan input | full2, signoff `slack` |
+| Slew | Liberty's 320 ps | 384 ps worst, 70 pins over at SS, 56 at FF | full2, signoff `electrical` |
+| Static IR drop | 3% per rail | 1.53% (10.7 mV), fed at the 17 M9 straps of each rail | full2, signoff `ir` |
+| Power | no target | 108.4 mW at the workload, 82.5 mW of it in the macros' stated figures | full2, signoff `power` |
+| Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | full2, signoff `equiv`, `gatesim` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact, on the RTL and on the routed netlist | full2, `make switching`, `make switching-netlist` |
+| Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: `pix_data` unknown in all four starts | full2, `make four-state`, `make four-state-netlist` |
+| Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | full2, `make scan-flush` |
 
 The hand-off views (GDS, LEF abstract, Liberty for high and low at SS and FF,
-scan netlist, SPEF, and the SDC of each mode) were built from eco-3 by
-`make handoff`; `doc/integration.rst` describes them.
+scan netlist, SPEF, and the SDC of each mode) were built from full2 by
+`make handoff`, which wrote all 12 views; `doc/integration.rst` describes them.
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
@@ -73,9 +75,8 @@ change has been made since: the dclk mux's AHB reset copy takes its input held
 at 1 in test mode (`rtl/finch_clock_mux.sv`), for the sign-off report on eco-3,
 where the shift setup check from `ahb_hresetn` to that copy missed by 658 ps
 (`runs/05_macro_pins_and_route.rst`). The bench, the four-state check and the
-switching simulation were run again on the changed RTL and pass; no routed
-database has been built from it yet, so every layout figure above comes from
-the frozen RTL.
+switching simulation were run again on the changed RTL and pass, and full2 was
+built from it; the shift setup check now passes.
 
 ## Building
 
@@ -100,7 +101,7 @@ tool. `build/` may be a link to a cache folder.
 | `make check-vt`, `make check-floorplan` | the Vt mix, and the floorplan, macro, pin and scan rules, of a placed or routed database |
 | `make ci` | the CI test command (below) |
 
-The flow runs at `FLOW_THREADS` threads (4 unless given; route-1 ran at 8),
+The flow runs at `FLOW_THREADS` threads (4 unless given; route-1 and full2 ran at 8),
 and `signoff run` at `CORES` (8 unless given): `make signoff FLOW_THREADS=8
 CORES=8` runs the whole build at eight. A run repeats exactly only at the same thread count, so give the
 same figure to repeat one.
@@ -128,33 +129,30 @@ holds the placed design to the floorplan rules.
 
 Each layout item is also a row of `signoff/pending`, with its figure.
 
-- `make signoff` has not yet run end to end from a clean checkout. Trials of
-  the clock-tree stage after route-1 first stopped at the repair's buffer limit:
-  when the stage reads the flow constraints again, OpenSTA leaves the test
-  clock on the dclk tree out of its clock group, and the flow constraints now
-  repeat that exclusion as false paths, after which the stage starts its repair
-  from route-1's figures again (`runs/06_reset_copy_and_tree_trials.rst`).
-- No routed database has been built from the RTL change after freeze (the AHB
-  reset copy in test mode), from the fclk leg delay in the clock-tree stage, or
-  from the margins at global route.
-- Clock trees: every clock but dpll_clk misses its insertion and skew targets
-  (dclk 466 and 235 ps in high), 188 clock pins exceed sign-off's 60 ps clock
-  slew at TT, and the registers at the scan, fclk and dclk ports sit up to
-  167 ps from their clock's mean arrival. The source path, the east side of the
-  dclk tree behind the line-buffer columns, the gate stage and the dclk mux's
-  leg flip-flops on the bare fclk port are the causes
-  (`runs/04_clock_tree_and_route.rst`, `runs/05_macro_pins_and_route.rst`).
-  The clock-tree stage now delays the leg flip-flops to the fclk tree's mean
-  (`runs/06_reset_copy_and_tree_trials.rst`); the other causes need a change
-  of the tree's structure.
-- Setup in high and low at SS: the scan_in paths to the first scan input of
-  seven chains miss their half-period budget by up to 64 ps. The flow
-  constraints now carry that budget, so the next full run repairs them.
-- Hold at FF in high and low: 36 endpoints in the line buffer miss by up to
-  8.5 ps.
+- Clock trees: every clock but dpll_clk and pclk misses its insertion or skew
+  target (dclk 471 and 237 ps in high, test_clk 570 and 248 ps in shift,
+  fclk skew 137 ps), 103 clock pins exceed sign-off's 60 ps clock slew at TT
+  (worst 256.5 ps in the line buffer), and three dclk port registers sit up to
+  93 ps from the clock's mean arrival. The source path, the east side of the
+  dclk tree behind the line-buffer columns and the gate stage are the causes
+  (`runs/04_clock_tree_and_route.rst`, `runs/05_macro_pins_and_route.rst`,
+  `runs/07_full_run.rst`); they need a change of the tree's structure. The
+  fclk port skew, open before, now passes.
+- Setup in high at SS: 85 endpoints into the line buffer's write-data registers
+  miss by up to 57 ps, and 70 pins miss the 320 ps slew limit, on the same long
+  nets. Global route repairs slew before hold, and its hold cells (HB4xp67)
+  then drive these nets (`runs/07_full_run.rst`). The next run needs a slew
+  repair after the hold repair, or stronger hold cells on long nets.
+- Hold at FF: shift paths in the line buffer miss by up to 8.2 ps (6 endpoints
+  in high and low, 10 in shift), and the pclk chain's first scan input by
+  3.0 ps at SS in shift. Global route repairs hold with a 15 ps margin, and the
+  extracted wires take more than that on these endpoints.
 - The timing ECO stage's repair mode reroutes badly (`runs/05`), so the final
-  database is the flow's own with nets renamed.
+  database is the flow's own with nets renamed, and the misses above have no
+  ECO yet.
 - The four-state check fails on the gate-level netlist: a synthesized reset
   term of the form Q and not Q stays unknown in simulation.
 - The specification requires the display PLL to stop low; a dpll_clk stopped
   high leaves the dpll leg's clock-gate latch unknown.
+- The scan chains' lengths follow the trees' sizes: the pclk tree has one
+  chain of 191 flip-flops, the others 1,122 to 1,125.
