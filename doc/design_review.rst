@@ -187,3 +187,14 @@ fail there.
        pair's collecting register.
      - bench run ``narrow`` (twenty frames of 16x8, the row number wrapping
        five times)
+   * - 21
+     - The block's outline is its die, which the LEF abstract gives to
+       integration as the macro's size. The frozen die of 374.436 x
+       188.460 um has an aspect of 1.987:1, under the outline's 2:1, because
+       the 2.16 um margins take the core's 2.01 below 2.
+     - serious
+     - The core is reshaped at the same area to 373.140 x 182.520 um, a die
+       of 377.460 x 186.840 um (2.02:1, 70,525 um2), and the floorplan check
+       holds the die's aspect. On full2's die the check fails.
+     - ``make check-floorplan`` on full2's database (fails) and on the new
+       placement (passes)

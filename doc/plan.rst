@@ -11,8 +11,12 @@ model and the testbench are written from. The ports and registers are in the
 interface specification (Finch-DEC interface specification).
 
 The block is implemented flat in ASAP7 as one level, ``finch_dec``, with about
-50,000 placed instances, twelve SRAM macros and one dclk tree that runs at
-1.0 GHz from the display PLL or at 500 MHz from fclk.
+87,000 placed instances, twelve SRAM macros and one dclk tree that runs at
+1.0 GHz from the display PLL or at 500 MHz from fclk. The first estimate was
+50,000 instances. The first synthesis gave 71,623 cells with eight lanes, the
+count that the 2,000-pixel throughput goal sets, and scan, repair, hold cells
+and the clock trees take that to about 87,000 placed (run full2). The cell
+ceiling stays at 100,000.
 
 Data flow
 ---------
@@ -721,6 +725,15 @@ an aspect of 2.0. A line-buffer column is 168 um tall, so it fits any core of
 that aspect with more than about 6,000 um2 of cells. The placed count corrects
 these figures (see the run table).
 
+The frozen netlist at 52% needs a core of about 68,100 um2. The die, not the
+core, is the outline that the block's abstract gives to integration, and the
+eight-row margin (2.16 um) on each side lowers the aspect, so the core is
+shaped at 2.04: 373.140 x 182.520 um in a die of 377.460 x 186.840 um, an
+aspect of 2.02 and 70,525 um2. The first frozen outline, a core of 370.116 x
+184.140 um at 2.01, gave a die of 1.987:1, under the 2:1 that the outline
+needs, so it was reshaped at the same area. The line-buffer column of 168 um
+still fits with 14 um to spare.
+
 On a 1.0 ns dclk cycle the budget is 30 ps of uncertainty, about 110 ps for
 clock-to-output and setup, and about 800 ps of logic and wire, derated by 5%.
 The macros read 218 ps after their clock (240 ps with the 10% derate for their
@@ -729,10 +742,14 @@ The parse loop and the macro read paths are the paths to watch.
 
 Insertion delay is at most 350 ps for each clock, measured for dclk from the
 source port through the mux: 30 ps from port to mux, 50 ps through the mux and
-260 ps of tree, with SLVT clock buffers and mux cells. The mux stands at the
-centroid of the dclk flip-flops, which lies among the pipes (x of about 140 um)
-because the middle of the core falls inside line-buffer column c0, and the clock
-ports sit on the south edge below it. Skew is at most 80 ps in
+260 ps of tree, with SLVT clock buffers and mux cells. The mux is the
+root of the dclk tree, so it stands at the middle of the tree's sinks, which
+reach from the lanes at the west edge to the output FIFO at the east edge. That
+middle falls inside line-buffer column c0, so the mux stands 10 um west of the
+column at half the core height, and the clock ports sit on the south edge below
+it. At the centroid of the flip-flops (x of about 140 um, among the pipes) the
+east-most sinks were 230 um away against 138 um for the west edge, and the east
+half of the tree arrived 100 to 150 ps late (run full2). Skew is at most 80 ps in
 each domain with the macro clock pins counted. Macros are clocked at most 30 ps
 ahead of their registers at SS, and the rest of their 50 ps hold is closed with
 delay cells on the macro inputs, about 4,000 in all.

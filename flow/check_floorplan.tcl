@@ -62,11 +62,14 @@ set keepout [expr {round(14.0 * $dbu)}]
 puts "Database $database"
 
 # Outline
+# The die is the outline that the block's abstract hands to integration, so its aspect is the one held.
 set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
-set aspect [expr {$core_width / $core_height}]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$die_width / $die_height}]
 check [expr {$aspect >= 2.0 && $aspect <= 2.5}] \
-  "core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect] within 2.0 to 2.5, long side west to east"
+  "die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.4f $aspect] within 2.0 to 2.5, long side west to east"
 
 # Utilization
 # The outline is sized for 52% with scan flops and placement repair in, so a placed database must read
@@ -335,7 +338,7 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $misplaced] == 0}] \
   "$signal_pins signal pins by edge and layer, supply pins on M9 ([llength $misplaced] misplaced: [lrange $misplaced 0 5])"
 
-# Clock ports enter together under the dclk mux, which stands where the dclk flops centre.
+# Clock ports enter together under the dclk mux, which stands at the middle of the dclk tree's sinks.
 set mux_x {}
 foreach inst [$block getInsts] {
   if {[string match u_clock_mux.* [$inst getName]] && [regexp {^(ICG|OR)} [[$inst getMaster] getName]]} {

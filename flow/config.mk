@@ -49,14 +49,19 @@ export CLOCK_GATE_MIN_FLOPS ?= 32
 export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
 export CORE_UTILIZATION = 40
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_ASPECT = 2.0
-# The core recorded at RTL freeze (route-1), held since: die 374.436 x 188.460 um, die_area_um2 70,566.2.
-export FLOORPLAN_CORE_WIDTH ?= 370.116
-export FLOORPLAN_CORE_HEIGHT ?= 184.140
+# The die, not the core, is the block's outline, and its 2.16 um margins take 0.03 off the core's aspect, so the
+# core is sized at 2.04 to keep the die above 2:1.
+export FLOORPLAN_ASPECT = 2.04
+# The outline held since RTL freeze. Route-1's die of 374.436 x 188.460 um (2.0 core, 1.987 die) was under the 2:1
+# outline, so the core was reshaped at the same area: die 377.460 x 186.840 um (2.02:1, 70,525 um2).
+export FLOORPLAN_CORE_WIDTH ?= 373.140
+export FLOORPLAN_CORE_HEIGHT ?= 182.520
 export FLOORPLAN_PLACE_GROWTH ?= 1.06
 export FLOORPLAN_CHANNEL_WIDTH ?= 20
 export FLOORPLAN_EAST_WIDTH ?= 24
 export FLOORPLAN_COEF_FRACTION ?= 0.55
+# Distance of the dclk mux west of line-buffer column 0, clear of the column's pin edge
+export FLOORPLAN_MUX_SETBACK ?= 10
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export SCAN_EXCLUDE_PATTERNS ?= *u_clock_mux* *reset_sync*
 export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl

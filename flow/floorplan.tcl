@@ -209,11 +209,11 @@ foreach tile {0 1 2 3} {
 }
 
 # dclk mux
-# The mux stands among the pipes, between the coefficient column and the line buffer, where the dclk flops
-# centre (the middle of the core is line-buffer column 0). place_clock_mux.tcl puts it there before global
-# placement, and the clock ports enter the south edge below it.
-set coef_width [expr {double([$coef_master getWidth]) / $dbu}]
-set mux_x [snap_down [expr {($coef_x + $coef_width + $column_x(0)) / 2.0}] $site_width]
+# The mux is the root of the dclk tree, so it stands at the middle of the tree's sinks, which span the core from the
+# lanes at the west edge to the output FIFO at the east edge. That middle falls in line-buffer column 0, so the mux
+# stands just west of it at half the core height. place_clock_mux.tcl puts it there before global placement, and the
+# clock ports enter the south edge below it.
+set mux_x [snap_down [expr {$column_x(0) - $::env(FLOORPLAN_MUX_SETBACK)}] $site_width]
 
 # Keep-outs
 # Rows under 14 um beside a macro get no tap, so every such strip is blocked. A strip is measured from each

@@ -1,20 +1,16 @@
 # dclk mux fixed among the pipes before global placement
 
-# The spot is midway between the coefficient column and line-buffer column 0, at half the core height, as the
-# floorplan placed the clock ports below it. Cells go into free row spans between taps, nearest rows first.
+# The spot is just west of line-buffer column 0, at half the core height, as the floorplan placed the clock ports
+# below it. Cells go into free row spans between taps, nearest rows first.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set coef_east 0
 set line_west [$core xMax]
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {$master_name == "fakeregfile_128x64"} {
-    set coef_east [expr {max($coef_east, [[$inst getBBox] xMax])}]
-  } elseif {$master_name == "fakeram7_256x256"} {
+  if {[[$inst getMaster] getName] == "fakeram7_256x256"} {
     set line_west [expr {min($line_west, [[$inst getBBox] xMin])}]
   }
 }
-set target_x [expr {($coef_east + $line_west) / 2}]
+set target_x [expr {$line_west - round($::env(FLOORPLAN_MUX_SETBACK) * [$block getDbUnitsPerMicron])}]
 set target_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 set mux_cells {}

@@ -95,3 +95,11 @@ output_ns = [0.0, 1.340]
 [[goal]]
 figure = "bench_px_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: the die that holds the frozen netlist at 52% core utilization
+# (core 370.116 x 184.140 um inside an 8-row margin, 70,566.2 um2). The outline's aspect of
+# 2:1 to 2.5:1, west to east, is held by the project's floorplan check.
+
+[[goal]]
+figure = "die_area_um2"
+max = 70567

@@ -203,13 +203,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after floorplan, and the RTL ties scan_out low"
 
-# Outline at RTL freeze: a die of 374.436 x 188.460 um around a core of 370.116 x 184.140 um, sized for 52%
-# utilization at an aspect of 2.01
-
-[[goal]]
-figure = "die_area_um2"
-max = 70566.3
-
 # Netlist structure
 # The AHB port is 32 bits wide and the registers are narrower, so the upper read-data bits are tied low and the
 # upper write-data bits are not read. Every access is a word (HADDR[1:0] unused), and only HTRANS[1] tells an

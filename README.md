@@ -42,7 +42,7 @@ typical-only timing views and is an estimate.
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
 | Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 87,379 placed without fill | full2, signoff `design`, `size` |
-| Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east | die 374.436 x 188.460 um (70,566 um2), core 370.116 x 184.140 um, aspect 2.01 | route-1, goal `die_area_um2` |
+| Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um; full2's die (374.436 x 188.460 um, 1.987:1) fails the floorplan check | place-3, `make check-floorplan`; goal `die_area_um2` |
 | Utilization | 52% at RTL freeze | 53.71% routed (cells and taps 13,136 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | full2, `make check-floorplan` |
 | SLVT share | at most 25% of instances | 6.5% (6,220 of 95,642) | full2, `make check-vt` |
 | Insertion delay | at most 350 ps each clock | dclk 471 ps (506 ps in low), fclk 320 ps, pclk 266 ps, test_clk 570 ps | full2, `make flow-check-clocks` |
@@ -70,8 +70,12 @@ sign-off timing already covers every path of the block at once.
 RTL freeze: the RTL as of commit 8171a49. From there an RTL change needs a
 reason from a report, a review or a failing test, and the outline recorded at
 freeze is held by the flow (`FLOORPLAN_CORE_WIDTH` and `FLOORPLAN_CORE_HEIGHT`
-in `flow/config.mk`), so that a later netlist change cannot move the die. One
-change has been made since: the dclk mux's AHB reset copy takes its input held
+in `flow/config.mk`), so that a later netlist change cannot move the die. The
+outline was reshaped once since, for a review finding (`doc/design_review.rst`,
+row 21): the frozen die of 374.436 x 188.460 um had an aspect of 1.987:1, under
+the 2:1 that the outline needs, so the core became 373.140 x 182.520 um in a die
+of 377.460 x 186.840 um (2.02:1, 70,525 um2, within the `die_area_um2` goal of
+70,567 um2 that the limits now hold). One RTL change has been made since freeze: the dclk mux's AHB reset copy takes its input held
 at 1 in test mode (`rtl/finch_clock_mux.sv`), for the sign-off report on eco-3,
 where the shift setup check from `ahb_hresetn` to that copy missed by 658 ps
 (`runs/05_macro_pins_and_route.rst`). The bench, the four-state check and the
