@@ -9,10 +9,12 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed layout, M4 to M7 (run full2, `runs/07_full_run.rst`):
-374.4 x 188.5 um. The coefficient column stands at x = 105 um among the lanes, the
-four line-buffer columns fill the east half, and their 256-bit buses fill the
-channels between the columns. The grid's M5 and M7 straps cross the whole die.
+*Routed floorplan of full2 (`runs/07_full_run.rst`), 374.4 x 188.5 um, the die
+before it was reshaped to 2.02:1. The lanes and the coefficient column stand in
+the west, the pipes between them and line-buffer column 0, the line buffer's
+write-data and read registers in the two channels, and the output FIFO and
+stage at the east edge. The dark red lines are the dclk tree's first three
+levels from the mux. Cells are shaded by unit, the macros' pin edges are dark.
 Drawn by `flow/layout_picture.py` from the routed DEF.*
 
 **The design is not signed off.** `make signoff` has run from a clean checkout
