@@ -107,6 +107,9 @@ export HOLD_SLACK_MARGIN ?= 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_margins.tcl
 export GRT_HOLD_SLACK_MARGIN ?= 15
 export SLEW_MARGIN ?= 10
+# grt_finish.tcl repairs slew, setup and hold once more after the stage's hold repair, whose cells drove long nets
+# past the slew limit in full2.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)grt_finish.tcl
 
 # Routing and final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_layers.tcl
