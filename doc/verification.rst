@@ -222,8 +222,8 @@ measured.
                                               339,162 phases, 108 frames checked; 254 us simulated
                                               in 831 s after a build of 1,200 s
    Four-state   RTL                           PASS in all four starts, 7 to 13 s together
-   Four-state   netlist after global route,   FAIL in all four starts (see below), 13 to 146 s
-                final netlist                 a start
+   Four-state   synthesized and final         PASS in three starts, FAIL with dpll_clk stopped
+                netlist of full2              high (see Four-state check)
    Scan flush   netlist after clock tree      PASS: 16 chains of 191 to 1,125 flip-flops,
                 synthesis, final netlist      17,030 in all, 1,285 shift cycles, 97 and 113 s
    ===========  ============================  =====================================================
@@ -240,22 +240,7 @@ by text; the scan flush (PASS, 16 chains, 1,285 shift cycles) and the
 four-state check (FAIL in every start, as above) were then run again on the
 ECO stage's netlist (eco-3's database has the same cells and wires).
 
-The four-state check fails on the netlist although the RTL passes. In the
-normal, low-rate and dpll_clk stopped low starts ``pix_data`` turns unknown
-with the first line (for example at pclk edge 1,284 of the normal start). The
-cause is the line buffer's ``pair_count``. Synthesis folded its synchronous
-reset into the next-state logic so that, in reset, the next value is formed as
-Q AND NOT Q, which is 0 on silicon but unknown in a four-state simulator when Q
-starts unknown. ``pair_count`` therefore never leaves the unknown state, and
-it reaches ``pix_data`` through the line-buffer reader and the read pointer of
-the output FIFO. With the 20 ``pair_count`` flip-flops forced to a known value
-during reset, the normal start passes. In the start with dpll_clk stopped
-high, dclk itself is unknown in every low phase of the fclk leg, because the
-dpll leg's clock-gate latch never opens, and ``strm_ready`` turns unknown
-when LOW_RATE is set. The RTL treats an edge from unknown to 1 as a clock edge
-and stays defined, the kit's flip-flop models do not. The specification
-requires the PLL to stop low, so this start lies outside it. Both misses stay
-in the check.
+The four-state check is described in its own section below.
 
 The checks were seen to fail on broken copies of the RTL: a mux handshake that
 opens the fclk leg without waiting for the dpll leg (low phases down to
@@ -270,3 +255,169 @@ synthesis with four Verilator threads stopped at its former time limit of
 600 s after 44 switches and failed. The netlist runs also fail on a missing
 netlist and on a netlist that does not compile.
 
+
+Four-state check
+----------------
+
+The four-state check powers the design up with every flip-flop, latch and
+macro word unknown. It then shows that the outputs are defined once reset has
+acted, and that the first frame is decoded exactly. It runs in Icarus, which
+keeps X and Z, on the RTL (``make four-state``) and on a netlist
+(``make four-state-netlist``, ``NETLIST`` names the netlist). Each of four
+starts is its own simulation from power-up:
+
+- normal, with every clock running at high rate
+- dpll_stopped_low, with dpll_clk held low from power-up and LOW_RATE written
+  after 200 fclk cycles
+- dpll_stopped_high, the same with dpll_clk held high
+- low_rate, with LOW_RATE written in the first transfer after the AHB reset
+  and dpll_clk stopped low after that
+
+In every start the resets rise at random points past their minimum lengths
+(seeded), WIDTH and HEIGHT are written, the decoder is enabled, frame 0 of case
+w64_h4 is streamed and then displayed. From the point at which the interface
+specification (section Resets) says a reset has acted, each output below is
+checked at both edges of every cycle of its clock until 4,000 fclk cycles
+(8 us) after power-up.
+
+.. table:: Outputs held by the four-state check
+
+   ========================  =====  ===========================  ===================================================
+   Output                    Clock  Checked from                 Reason
+   ========================  =====  ===========================  ===================================================
+   strm_ready                fclk   fourth fclk edge of the      The fetch unit takes an unknown ready as a
+                                    AHB reset                    transfer of unknown outcome.
+   ahb_hreadyout, ahb_hresp  fclk   as above                     They end every AHB transfer.
+   ahb_hrdata                fclk   as above                     It is 0 outside read data phases, so the bridge
+                                                                 may sample it at any time.
+   pix_valid                 pclk   first pclk edge after        The blender's only qualifier.
+                                    ``pclk_rst_n`` falls
+   pix_data                  pclk   as above                     It is 0 outside lines. Inside a line each pair
+                                                                 must equal the reference model's pair.
+   scan_out                  fclk   as for strm_ready, RTL only  The RTL drives 0. In a stitched netlist it is the
+                                                                 last flip-flop of a chain, which can be a data
+                                                                 flip-flop without reset, and it is read only in
+                                                                 scan shift.
+   ========================  =====  ===========================  ===================================================
+
+The run must also deliver exactly the frame's 128 pixel pairs. The pixel
+values are compared because an RTL ``if`` on an unknown condition takes its
+``else`` branch. An RTL copy whose line-buffer ``pair_count`` has no reset
+shows no unknown output at all. Its pairs are never handed to the reader, so
+the frame leaves as lines of zeros, which are defined.
+
+Netlist runs
+~~~~~~~~~~~~
+
+The netlist is simulated with the kit's cell models and the macro models in
+``sim/``, at zero delay with 50 ps clock-to-output on the flip-flops (see
+Project checks). Synthesis folds each synchronous reset into the next-state
+logic. For some counters the term that remains in reset reads the flip-flop's
+own output on two paths. In full2, ``u_line_buffer.pair_count[0][1]`` takes
+``D = QN AND NOT QN`` while the decoder is disabled. That is 0 on silicon, but
+a four-state simulator computes X AND NOT X as X, so the flip-flop never leaves
+its power-up state.
+
+To avoid this, ``tests/four_state/own_state_split.py`` writes a copy of the
+netlist before it is compiled. Every flip-flop that synthesis names as a
+synchronous-reset register (instance names ending in ``$_SDFF_``,
+``$_SDFFE_`` or ``$_SDFFCE_`` with their polarities) takes its D input through
+a resolver. The gates between the flip-flop's own output and its D input are
+copied twice, once with that output tied to 0 and once tied to 1. When D is
+unknown and both copies give the same known value, the flip-flop takes that
+value. Every other input of the copies keeps its simulated value, unknowns
+included. So the resolved value holds for either power-up state of the
+flip-flop, and an unknown from any other source still reaches the outputs: a
+register without reset, an undriven pin, a macro read or an unknown clock. No
+net is forced. In full2 the copy covers 569 flip-flops (15,560 copied gates in
+the final netlist, 17,080 in the synthesized one). In the normal start only
+seven of them ever take a resolved value (over the whole run on the
+synthesized netlist and its first 3 us on the final one), all bits of
+``pair_count`` (``[0][1]``, ``[0][4]``, ``[0][5]``, ``[0][6]``, ``[0][8]``,
+``[1][6]`` and ``[1][8]``).
+
+Before the split the netlist runs of full2 failed in every start. In the
+normal start (seed 1) ``pix_data`` read unknown from 2,161.135 ns, pclk edge
+1,284. Traced back through the drivers of the synthesized netlist, the unknown reached ``pix_data`` from
+the output stage's ``read_data``, ``pop_active`` and ``line_data``, which took
+it from the output FIFO's write pointer (``wr_gray[3]`` at 312.8 ns). That came
+from the line buffer's ``push_valid``, ``line_valid``, ``channel_valid``,
+``output_valid`` and ``access_valid``, and those from ``pair_reader[0]`` at
+306.8 ns, which compares ``pair_count[0]`` with the row length. Bit 1 of
+``pair_count[0]`` was unknown from power-up through about 40 dclk edges in
+reset, because of the term above. The synthesized netlist failed at the same
+time as the final one, so the term comes from synthesis, not from scan
+insertion, the clock tree or repair.
+
+Results
+~~~~~~~
+
+.. table:: Four-state results (seed 1)
+
+   ====================  =================  =================  =================  =================
+   Design                normal             dpll_stopped_low   dpll_stopped_high  low_rate
+   ====================  =================  =================  =================  =================
+   RTL                   PASS, 3 s          PASS, 1 s          PASS, 2 s          PASS, 2 s
+   full2, synthesized    PASS, 95 s         PASS, 33 s         FAIL, 9 s          PASS, 44 s
+   netlist
+   full2, final netlist  PASS, 169 s        PASS, 74 s         FAIL, 19 s         PASS, 67 s
+   (ECO stage)
+   ====================  =================  =================  =================  =================
+
+The netlist rows are for ``build/flow/results/1_2_yosys.v`` and
+``build/eco/results/6_final.v`` of full2. Run times depend on the load of the
+machine; a second run of the final netlist through ``make four-state-netlist``
+took 206, 121, 19 and 110 s. Every passing start made 7,992 fclk
+checks and delivered 128 exact pixel pairs, with 9,505 pclk checks at high rate
+and 4,751 or 4,752 at low rate. Without the split both netlists failed in all
+four starts, with ``pix_data`` unknown from 2,161.135 ns (normal), 4,594.853 ns
+(dpll_stopped_low) and 4,209.080 ns (low_rate).
+
+The dpll_stopped_high start fails on both netlists and is left in the check.
+With dpll_clk held high from power-up, the latch of the dpll leg's clock gate
+(``u_clock_mux.u_dpll_gate``) never opens and stays unknown, so dclk is unknown
+in every low phase of the fclk leg. The kit's flip-flops turn unknown on such an
+edge. The input FIFO's write-side acknowledge then never becomes known, and
+``strm_ready`` reads unknown from 495.118 ns (fclk edge 248), when the decoder
+is enabled. This unknown is real. The latch powers up at 0 or 1, and at 1 it
+would hold dclk high. The RTL passes this start only because an RTL
+``always_ff`` takes a change from X to 1 as a clock edge. The specification
+requires the display PLL to hold its output low while it is powered down, so
+this start lies outside it, and the miss stays listed.
+
+The check was seen to fail on bad inputs:
+
+.. table:: Bad inputs
+
+   =========================================  ==============================================================
+   Input                                      Result
+   =========================================  ==============================================================
+   full2 netlists without the split           FAIL in all four starts, ``pix_data`` unknown as above
+   Synthesized and final netlist of full2     FAIL in all four starts, ``pix_data`` unknown from 2,161.135 ns
+   with ``pair_count[0][1]`` holding its      in the normal start, as without the split. The split does not
+   value (D taken from its own output         hide a register that really has no reset.
+   through an inverter)
+   RTL copy without the reset of              FAIL in all four starts at pixel pair 0 (zeros instead of
+   ``pair_count``                             ``2500e1000000ff00``). Before the pixel compare this copy passed.
+   One bit of reference pixel pair 40         FAIL in all four starts at pair 40
+   changed
+   =========================================  ==============================================================
+
+Earlier RTL copies with output or status registers left without reset failed
+with ``pix_data`` and ``ahb_hrdata`` unknown.
+
+Limits of the check
+~~~~~~~~~~~~~~~~~~~
+
+- The RTL run cannot see an unknown clock: in the dpll_stopped_high start the
+  RTL passes and the netlist fails.
+- On the RTL an unknown control term inside the design is seen only through a
+  wrong or unknown output value, because of the ``if`` behaviour above.
+- The split resolves only a term that reads a flip-flop's own output. A
+  pessimistic term that reads two different flip-flops, each unknown, would
+  still fail the check. None is left in full2.
+- The split finds its flip-flops by the names that synthesis gives them. A
+  register renamed by a later stage is not split, and then fails visibly
+  rather than passing.
+- One frame of one case is decoded, so only the control paths of that frame
+  are shown to be defined.

@@ -20,6 +20,7 @@ module finch_four_state_tb;
   localparam int SURFACE_HEIGHT = 4;
   localparam int FRAME_BEATS = SURFACE_WIDTH / 16 * SURFACE_HEIGHT / 2 * 4;
   localparam int LINE_PAIRS = SURFACE_WIDTH / 2;
+  localparam int FRAME_PAIRS = LINE_PAIRS * SURFACE_HEIGHT;
 
   localparam int FCLK_PERIOD_PS = 2000;
   localparam int DPLL_PERIOD_PS = 1000;
@@ -248,9 +249,16 @@ module finch_four_state_tb;
     pclk_edges++;
   end
 
+  // Pixel values are checked as well. In the RTL an if on an unknown condition takes its else branch,
+  // so a register left without reset can turn the frame into lines of zeros that are never unknown.
+  logic [63:0] pixel_memory [0:FRAME_PAIRS-1];
+
   always @(negedge pclk) begin
     check_pclk_outputs("falling edge after");
     if (window_open && pix_valid === 1'b1) begin
+      if (pixel_pairs < FRAME_PAIRS && pix_data !== pixel_memory[pixel_pairs]) begin
+        fail($sformatf("pixel pair %0d is %h, expected %h", pixel_pairs, pix_data, pixel_memory[pixel_pairs]));
+      end
       pixel_pairs++;
     end
   end
@@ -423,8 +431,13 @@ module finch_four_state_tb;
       void'(random_range(0, start[i]));
     end
     path = {case_directory, "/w64_h4.stream.hex"};
-    $readmemh(path, stream_memory);
+    $readmemh(path, stream_memory, 0, FRAME_BEATS - 1);
     if ($isunknown(stream_memory[FRAME_BEATS - 1])) begin
+      fail($sformatf("%s does not hold a frame", path));
+    end
+    path = {case_directory, "/w64_h4.pixels.hex"};
+    $readmemh(path, pixel_memory, 0, FRAME_PAIRS - 1);
+    if ($isunknown(pixel_memory[FRAME_PAIRS - 1])) begin
       fail($sformatf("%s does not hold a frame", path));
     end
 
@@ -462,8 +475,8 @@ module finch_four_state_tb;
     pll_state = dpll_running ? "running" : (dpll_clk ? "stopped high" : "stopped low");
     note($sformatf("dpll_clk %s, pclk %0d ps; %0d fclk and %0d pclk checks, %0d pixel pairs out", pll_state,
                    pclk_period_ps, fclk_checks, pclk_checks, pixel_pairs));
-    if (pixel_pairs != SURFACE_HEIGHT * LINE_PAIRS) begin
-      fail($sformatf("%0d pixel pairs left the decoder, expected %0d", pixel_pairs, SURFACE_HEIGHT * LINE_PAIRS));
+    if (pixel_pairs != FRAME_PAIRS) begin
+      fail($sformatf("%0d pixel pairs left the decoder, expected %0d", pixel_pairs, FRAME_PAIRS));
     end
     if (errors != 0) begin
       $fatal(1, "FOUR-STATE FAIL %s %0d errors", start, errors);

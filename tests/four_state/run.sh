@@ -22,7 +22,14 @@ else
   fi
   echo "netlist $netlist: zero-delay simulation with the kit's cell models and sim/ macro models"
   python3 "$repo/tests/netlist_cells.py" --netlist "$netlist" --out "$build"
-  design="-DNETLIST $netlist"
+
+  # Synchronous-reset flip-flops take their data input split on their own state, because a reset
+  # term that reads the flip-flop's own output twice stays unknown in four-state simulation.
+  if ! python3 "$repo/tests/four_state/own_state_split.py" --netlist "$netlist" --out "$build/netlist_split.v"; then
+    echo "FOUR-STATE FAIL: own-state split"
+    exit 1
+  fi
+  design="-DNETLIST $build/netlist_split.v"
   cells="$build/netlist_cells.f"
   limit=600
 fi

@@ -26,8 +26,9 @@ gate-level simulation of the bench, DRC, LVS, IR drop and power. What fails is l
 `signoff/pending` with its figure: the clock trees miss their insertion, skew,
 slew and dclk port-arrival targets, 85 paths into the line buffer's write-data
 registers miss setup in high by up to 57 ps, a few shift paths miss hold by up
-to 8 ps, 70 pins miss the slew limit, and the four-state check fails on the
-gate-level netlist.
+to 8 ps, 70 pins miss the slew limit, and the four-state check on the
+gate-level netlist fails in its start with dpll_clk stopped high, which the
+specification excludes.
 
 ## Targets and results
 
@@ -58,7 +59,7 @@ typical-only timing views and is an estimate.
 | Power | no target | 108.4 mW at the workload, 82.5 mW of it in the macros' stated figures | full2, signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | full2, signoff `equiv`, `gatesim` |
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact, on the RTL and on the routed netlist | full2, `make switching`, `make switching-netlist` |
-| Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: `pix_data` unknown in all four starts | full2, `make four-state`, `make four-state-netlist` |
+| Four-state outputs | no control output unknown after reset | RTL: none in four starts; synthesized and final netlist: none in three starts, `strm_ready` unknown with dpll_clk stopped high (outside the specification) | full2, `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | full2, `make scan-flush` |
 
 The hand-off views (GDS, LEF abstract, Liberty for high and low at SS and FF,
@@ -156,9 +157,12 @@ Each layout item is also a row of `signoff/pending`, with its figure.
 - The timing ECO stage's repair mode reroutes badly (`runs/05`), so the final
   database is the flow's own with nets renamed, and the misses above have no
   ECO yet.
-- The four-state check fails on the gate-level netlist: a synthesized reset
-  term of the form Q and not Q stays unknown in simulation.
-- The specification requires the display PLL to stop low; a dpll_clk stopped
-  high leaves the dpll leg's clock-gate latch unknown.
+- The four-state check on the gate-level netlist fails in the start with
+  dpll_clk stopped high: the dpll leg's clock-gate latch never opens, so dclk
+  and then `strm_ready` are unknown. The specification requires the display
+  PLL to stop low, so the start lies outside it; it stays in the check as a
+  miss. A synthesized reset term of the form QN and not QN, which had made
+  every start fail, is now resolved by the flip-flop's own state
+  (`doc/verification.rst`, Four-state check).
 - The scan chains' lengths follow the trees' sizes: the pclk tree has one
   chain of 191 flip-flops, the others 1,122 to 1,125.
