@@ -198,3 +198,14 @@ fail there.
        holds the die's aspect. On full2's die the check fails.
      - ``make check-floorplan`` on full2's database (fails) and on the new
        placement (passes)
+   * - 22
+     - The four-state check on full2's gate-level netlists reads ``pix_data``
+       unknown from 2,161 ns in every start, while the RTL passes.
+       Synthesis folded ``pair_count``'s synchronous reset into
+       D = QN AND NOT QN, which stays unknown in simulation.
+     - serious
+     - The netlist runs resolve each synchronous-reset flip-flop's D over both
+       of its own states, and compare every pixel pair with the model. The
+       start with dpll_clk stopped high still fails, outside the
+       specification, and is listed.
+     - ``make four-state-netlist`` on full2's synthesized and final netlists
