@@ -1,64 +1,106 @@
 Finch-DEC integration notes
 ===========================
 
-Finch-DEC is one flat ASAP7 block, ``finch_dec``, of about 374 x 188 um with
-twelve SRAM macros inside. It takes a compressed layer from the fetch unit on
-the west edge, is programmed over AHB-Lite on the north edge and sends pixels to
-the blender on the east edge. Clocks, resets and test ports enter on the south
-edge. These notes give the chip team what it needs to place, connect and time
-the block. Its behaviour at the ports is in the Finch-DEC interface
-specification, and its clocking and floorplan in the Finch-DEC specification.
+Finch-DEC is one flat ASAP7 block, ``finch_dec``, with twelve SRAM macros
+inside. It takes a compressed layer from the fetch unit on the west edge, is
+programmed over AHB-Lite on the north edge and sends pixels to the blender on
+the east edge. Clocks, resets and test ports enter on the south edge. These
+notes give the chip team what it needs to place, connect and time the block.
+Its behaviour at the ports is in the Finch-DEC interface specification, and its
+clocking and floorplan in the Finch-DEC specification.
 
-Hand-off views
---------------
+Every layout and timing figure below names the run it was measured on. Most
+come from full2, the routed database that ``make signoff`` built at commit
+305bb0d, from its sign-off run final-full2, and from the views that
+``make handoff`` wrote from that database. ``make handoff-check`` prints the
+same figures for any later run (see Checks of the views), and the figures of
+the run that is handed over replace these.
 
-``make handoff`` writes the views from the routed database into
-``build/handoff``, together with a manifest that names the source of each view
-and the revision they were built from. The database, its parasitics, its GDS and
-its scan chain list can be given as ``HANDOFF_DB``, ``HANDOFF_SPEF``,
-``HANDOFF_GDS`` and ``HANDOFF_SCAN_CHAINS``. The target fails if any view cannot
-be made.
+Outline and pins
+----------------
 
-.. table:: Views
+The outline is a rectangle with its long side west to east. The next run
+reshapes the core at the same area, so the die and every pin position will
+change with it. Take the outline and the pins from the abstract of the run that
+is handed over, never from this table.
 
-   ===========================  ==============================================================
-   File                         Content
-   ===========================  ==============================================================
-   finch_dec.gds                layout, as streamed by the flow
-   finch_dec.lef                abstract: outline, pins, supply straps and obstructions
-   finch_dec.v                  scan-inserted netlist, without supply pins, taps, fillers
-                                and decaps
-   finch_dec_scan_chains.txt    each chain's ports, clock tree, length, first and last
-                                flip-flop
-   finch_dec.spef               parasitics extracted from the routed layout
-   finch_dec_high.sdc           constraints of the high-rate mode
-   finch_dec_low.sdc            constraints of the low-rate mode
-   finch_dec_shift.sdc          constraints of scan shift
-   finch_dec_high_slow.lib      timing model, high rate, SS 0.63 V 100 C
-   finch_dec_high_fast.lib      timing model, high rate, FF 0.77 V 25 C
-   finch_dec_low_slow.lib       timing model, low rate, SS
-   finch_dec_low_fast.lib       timing model, low rate, FF
-   ===========================  ==============================================================
+.. table:: Outline
 
-The constraints are the block's sign-off constraints made self-contained. The
-project's own constraints take their port budgets from a procedure of the
-sign-off tool, which measures the clock tree when the file is read. The hand-off
-files need neither, because that result is written into them as the clock pin
-of one register for each clock (see Port budgets). That pin belongs to the
-routed netlist, so the files are valid only with the netlist and parasitics of
-the same hand-off. Times are in ps and capacitances in fF, the units of the
-ASAP7 libraries.
+   ===============  ==================  ======  ==========================
+   Item             Size (um)           Aspect  Run
+   ===============  ==================  ======  ==========================
+   die (LEF SIZE)   374.436 x 188.460   1.99    full2, measured
+   core             370.116 x 184.140   2.01    full2, measured
+   die              377.460 x 186.840   2.02    next run, planned
+   core             373.140 x 182.520   2.04    next run, planned
+   ===============  ==================  ======  ==========================
 
-Each timing model is written by OpenROAD's ``write_timing_model`` in a session
-of its own, because a session with both corners loaded gives the fast model the
-slow clock-to-output. The models are written from the constraints without their
-port drivers, since the tool counts an input's driving cell into every arc from
-that input and the chip level adds its own driver. The tool also sets port
-delays, port loads and derates aside while it writes a model, so the models hold
-the block's own delays with no on-chip variation. One extraction serves both
-corners, because the kit has a single set of extraction rules. Scan shift has no
-model, so the chip level times shift on the block's netlist and parasitics with
-the shift constraints.
+The specification asks for an aspect of 2:1 to 2.5:1. full2's die misses it at
+1.99, because its core was shaped at 2.01 and the eight-row margin on each side
+lowers the aspect of the die. The next run's core is shaped at 2.04 to give the
+die 2.02 (Finch-DEC specification, section Sizes and margins).
+
+Every signal pin lies on the outline. Each interface is a tight group of pins
+in the middle of its edge, facing the logic that uses it, and the clocks enter
+under the dclk mux. Pins on M4 and M5 are 24 nm wide and reach 84 nm into the
+block. The clock pins on M7 are 64 nm wide and 512 nm deep.
+
+.. table:: Pins by edge (run full2, pin centres in um from the lower left corner of the die)
+
+   ======  =====  ================================================  ====  =============================
+   Edge    Layer  Ports                                             Pins  Position
+   ======  =====  ================================================  ====  =============================
+   west    M4     ``strm_data[63:0]``, ``strm_valid``,              67    y = 91.692 to 98.028
+                  ``strm_sof``, ``strm_ready``
+   north   M5     ``ahb_*``                                         87    x = 88.908 to 97.164
+   east    M4     ``pix_data[63:0]``, ``pix_valid``,                67    y = 90.348 to 96.684
+                  ``pix_frame_start``, ``pix_line_start``
+   south   M7     ``dpll_clk``, ``test_clk``, ``fclk``              3     x = 140.368, 142.352, 144.336
+   south   M7     ``pclk``                                          1     x = 360.272
+   south   M5     ``scan_in[15:0]``                                 16    x = 0.780 to 2.220
+   south   M5     ``scan_out[15:0]``, ``pclk_rst_n``, ``scan_en``,  20    x = 186.348 to 188.172
+                  ``test_mode``, ``dclk_rst_n``
+   ======  =====  ================================================  ====  =============================
+
+The abstract obstructs every layer from M1 to M9 over the whole outline, so the
+top neither routes nor places over the block. The block's rows end 2.16 um
+(eight rows) inside its outline, so the block needs no halo of its own.
+
+Power
+-----
+
+The supply pins VDD and VSS are the block's M9 straps. In full2 each net has 17
+straps, 1.6 um wide at a pitch of 21.6 um, running north to south from
+y = 2.151 to 186.309 um. The first VSS strap is centred at x = 6.16 um and each
+VDD strap stands 3.2 um east of a VSS strap. The block's M8 straps run east to
+west below them and are not pins. The top must connect to every M9 strap,
+either with its own M9 straps on the same tracks or from the Pad layer through
+V9, and hold them at the supply within its share of the drop.
+
+The specification's limit on static IR drop is 3% for each rail, and it covers
+the block and the top grid together, since their drops add. Sign-off analyses
+the block alone, at 0.70 V with every M9 strap as an ideal source, so the top
+grid has what the block leaves of the 3%.
+
+.. table:: Static IR drop of the block (run final-full2 on full2)
+
+   ==============================  ===================================================
+   Item                            Figure
+   ==============================  ===================================================
+   each 256x256 macro (eight)      6.8 mW, its own typical Liberty power at the
+                                   workload's activity
+   each 128x64 macro (four)        7.0 mW, the same
+   standard cells                  25.9 mW, the workload's activity, cell by cell
+   total                           108.4 mW
+   worst drop                      10.7 mV, 1.53% of 0.70 V
+   left for the top grid           1.47%
+   ==============================  ===================================================
+
+Note that the analysis took the macros' own figures, 82.5 mW in all, and not
+the specification's 4 mW for each 256x256 macro and 1.5 mW for each 128x64
+macro (38 mW in all). The figures used lie above the specification's, so the
+drop is pessimistic, and it is an estimate because the macro views are typical
+only.
 
 Clocks and modes
 ----------------
@@ -78,11 +120,31 @@ Clocks and modes
 holds cleared.
 
 The decode clock dclk is made inside the block by a glitch-free mux of dpll_clk
-and fclk, so it has no port. Software selects the source with CTRL.LOW_RATE and
-follows the sequence in the Finch-DEC specification, section Clocks and modes.
-The display PLL must hold its decode output low while it is powered down,
-because the mux's dpll leg relies on a clock stopped low. pclk runs at 594 MHz
-only while dclk runs from dpll_clk.
+and fclk, so it has no port. Each leg has a clock gate whose enable is
+synchronized in the leg's own clock, and a leg opens only after the other leg's
+enable is seen low, so no phase of dclk is cut short. During a switch dclk only
+sees a longer low phase, and the dclk logic keeps its state across it.
+
+Software selects the source with CTRL.LOW_RATE in vertical blanking:
+
+1. To go to low rate, set CTRL.LOW_RATE, wait until STATUS.FCLK_LEG reads 1,
+   and only then power down the display PLL's decode output. pclk moves to
+   297 MHz in the same blanking.
+2. To go back, lock the PLL first, then clear CTRL.LOW_RATE and wait until
+   STATUS.DPLL_LEG reads 1. pclk may return to 594 MHz only after that.
+
+Both status bits read 0 for the few fclk cycles of a switch, after which dclk
+runs from the new source. pclk must never run at 594 MHz while dclk runs from
+fclk, because 500 MHz cannot keep up with 594 MHz pops of the output FIFO. The
+display PLL must hold its decode output low while it is powered down, because
+the dpll leg's clock gate latches its enable only while its clock is low. A
+clock stopped high leaves that latch, and dclk, unknown. The live switching simulation on full2's routed netlist
+(``make switching-netlist``) made 100 switches with no dclk phase under 500 ps,
+the shortest phase of either source, and output that matched the reference
+model after every switch.
+
+test_clk is used in scan shift only. In the functional modes it must be held
+low, and ``test_mode`` and ``scan_en`` tied to 0.
 
 .. table:: Mode pins
 
@@ -94,12 +156,49 @@ only while dclk runs from dpll_clk.
    shift       1          1        test_clk
    ==========  =========  =======  ==============================
 
-The models give each clock port's insertion delay as its clock-tree path, over
+The top must balance its registers on fclk and pclk to the block's insertion
+delay, which the models give as the clock-tree path of each clock port, over
 the registers of that clock only. dclk is generated inside the block and no
 functional port is timed on it, so its registers count under neither dpll_clk
-nor fclk, and the figure for dpll_clk covers only the dclk mux's flip-flops on
-that clock. The specification's limit is 350 ps for each clock, for dclk counted
-from the source ports through the mux.
+nor fclk, and the dpll_clk figure covers only the dclk mux's flip-flops on that
+clock. The specification's limit is 350 ps for each clock, for dclk counted
+from the source ports through the mux, and full2 misses it (see Known limits).
+
+.. table:: Clock-tree paths of the models, rising edge (run full2, ps)
+
+   ==========  ===============  ===============
+   Port        SS, min to max   FF, min to max
+   ==========  ===============  ===============
+   fclk        169 to 281       124 to 217
+   pclk        194 to 247       140 to 182
+   dpll_clk    50 to 53         34 to 36
+   ==========  ===============  ===============
+
+Resets
+------
+
+.. table:: Resets
+
+   ===============  ==============================  ==============================================
+   Port             Assertion and release           Minimum length
+   ===============  ==============================  ==============================================
+   ahb_hresetn      synchronous to fclk             4 fclk cycles
+   dclk_rst_n       asynchronous, released through  8 cycles of the slowest of fclk, dclk and pclk
+                    a synchronizer on dclk
+   pclk_rst_n       asynchronous, released through  8 cycles of the slowest of pclk and dclk
+                    a synchronizer on pclk
+   ===============  ==============================  ==============================================
+
+All three are active low. At power-up fclk must run before ``ahb_hresetn`` is
+released, because the AHB reset stops both legs of the dclk mux and resets the
+dclk domain until four dclk edges after the fclk leg has restarted. Each
+minimum length counts cycles of the clocks it names, so those clocks must run
+while the reset is asserted. ``dclk_rst_n`` and ``pclk_rst_n`` may be asserted
+and released at any time, so the three resets need no order among themselves.
+After every reset, decoding restarts
+at the next ``strm_sof`` and output at the next frame strobe at which a frame
+is ready. What each reset clears, and the first transfer after it, are in the
+Finch-DEC interface specification, section Resets.
 
 Port budgets
 ------------
@@ -138,92 +237,295 @@ their synchronizers. ``test_mode`` and ``scan_en`` are static in every mode.
 The sign-off constraints drive every input from a BUFx4_ASAP7_75t_R and load
 the west, east and south outputs with 4 fF and the north outputs with 10 fF,
 where the bridge is distant. Each budget counts from the clock edge at the
-domain's registers, not at the clock port, and the constraints take as
-reference the register whose clock arrives nearest its domain's mean at both
-corners. The top therefore balances its registers on fclk and pclk to the
-block's insertion delay.
+domain's registers, not at the clock port. Sign-off takes as reference, at each
+corner, the register whose clock arrives nearest its domain's mean, and the
+hand-off constraints name the same register for each mode and corner.
+
+.. table:: Reference registers of the port budgets (run final-full2, clock latency in ps)
+
+   ========  ============================================================  =====  =====
+   Clock     Register (clock pin), SS / FF                                 SS     FF
+   ========  ============================================================  =====  =====
+   fclk      ``u_in_fifo.memory[3][0]`` / ``u_in_fifo.memory[12][9]``      274.3  200.7
+   pclk      ``u_output.read_data[49]``                                    235.8  170.2
+   dclk      ``g_tile[3].u_tile.u_pipe.previous_tag[9]`` /                 314.3  219.2
+             ``g_tile[3].u_tile.u_pipe.pair[0][12]`` (high rate)
+   dclk      the same registers (low rate)                                 347.4  243.9
+   test_clk  ``g_tile[1].u_tile.u_pipe.wr_data[167]`` /                    409.3  290.2
+             ``g_tile[3].u_tile.u_pipe.assembly[108]``
+   ========  ============================================================  =====  =====
+
 No port path of the block starts or ends at a macro, so the port timing does not
 rest on the SRAM models.
-
-Resets
-------
-
-.. table:: Resets
-
-   ===============  ==============================  ==============================================
-   Port             Assertion and release           Minimum length
-   ===============  ==============================  ==============================================
-   ahb_hresetn      synchronous to fclk             4 fclk cycles
-   dclk_rst_n       asynchronous, released through  8 cycles of the slowest of fclk, dclk and pclk
-                    a synchronizer on dclk
-   pclk_rst_n       asynchronous, released through  8 cycles of the slowest of pclk and dclk
-                    a synchronizer on pclk
-   ===============  ==============================  ==============================================
-
-All three are active low. ``ahb_hresetn`` also stops both legs of the dclk mux
-and resets the dclk domain until four dclk edges after the fclk leg has
-restarted. What each reset clears, and the first transfer after it, are in the
-Finch-DEC interface specification, section Resets.
 
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Fourteen run
-on the dclk tree, one on the fclk tree and one on the pclk tree, and the chain
-list in the hand-off gives each chain's length, first and last flip-flop. Every
-stage inverts, because the kit's scan flip-flop has only an inverted output, so
-a chain of odd length delivers its bits inverted.
+The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every stage
+inverts, because the kit's scan flip-flop has only an inverted output, so a
+chain of odd length delivers its bits inverted.
+
+.. table:: Scan chains (run full2)
+
+   ==============================  =========  ===========================
+   Chains                          Tree       Length (flip-flops)
+   ==============================  =========  ===========================
+   0 to 2, 4 to 12, 14, 15         dclk       1,122 or 1,123 each
+   3                               fclk       1,125
+   13                              pclk       191
+   ==============================  =========  ===========================
+
+The chain list in the hand-off gives each chain's length, first and last
+flip-flop, 17,030 flip-flops in all. A load therefore takes 1,125 shift cycles,
+11.25 us at 100 MHz.
 
 ``test_mode`` is 1 throughout test. It passes test_clk to the fclk and pclk
 trees through their test muxes and to dclk through the mux's test leg, and it
 holds the dclk mux's flip-flops cleared. ``scan_en`` selects the scan inputs of
 the flip-flops and opens every functional clock gate through its test enable.
 Shift is ``test_mode`` 1 and ``scan_en`` 1 with test_clk at up to 100 MHz, and
-capture is ``test_mode`` 1 with ``scan_en`` 0. In the functional modes both
-are tied to 0 and test_clk is held low. The dclk mux's flip-flops and the reset
-synchronizers are on no chain.
+capture is ``test_mode`` 1 with ``scan_en`` 0. The dclk mux's flip-flops and
+the reset synchronizers are on no chain.
 
-Power and keep-outs
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the routed database into
+``build/handoff``. The database, its parasitics, its GDS, its scan chain list
+and the switching simulation's result are given as ``HANDOFF_DB``,
+``HANDOFF_SPEF``, ``HANDOFF_GDS``, ``HANDOFF_SCAN_CHAINS`` and
+``SWITCHING_RESULT``. The target fails if any view cannot be made or is
+missing.
+
+.. table:: Views
+
+   ================================  ==================================  ===========================================
+   File                              Made by                             Content
+   ================================  ==================================  ===========================================
+   finch_dec.gds                     copy of the flow's GDS              layout, streamed with the kit's layer map
+   finch_dec.lef                     OpenROAD ``write_abstract_lef``     outline, pins, supply straps, obstructions
+   finch_dec.v                       OpenROAD ``write_verilog``          scan-inserted netlist
+   finch_dec_scan_chains.txt         copy of the flow's chain list       each chain's ports, tree, length, first
+                                                                         and last flip-flop
+   finch_dec.spef                    copy of the flow's extraction       parasitics of the routed layout
+   finch_dec_MODE_CORNER.sdc         the mode's constraints, resolved    constraints of high, low and shift at
+                                     on the database at one corner       slow and fast
+   finch_dec_MODE_CORNER.lib         OpenROAD ``write_timing_model``     timing model of high and low at slow and
+                                                                         fast, late arcs
+   finch_dec_MODE_CORNER_early.lib   the model with early                the same model for min analysis
+                                     clock-to-output
+   finch_dec_switching.txt           copy of ``SWITCHING_RESULT``        result of the live switching simulation
+   manifest.txt                      ``make handoff``                    commit, run, database, date, and each
+                                                                         view's source and SHA-256
+   ================================  ==================================  ===========================================
+
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V and
+0 C. The manifest names the commit the views were written at, with a note if
+the checkout had local changes, and the run of the database (``HANDOFF_RUN``,
+by default the build folder that holds it). A missing view, the switching
+result included, is listed as missing and fails the target.
+
+The netlist leaves out the supply pins, taps, fillers and decaps, which have no
+Liberty view and no function. One extraction serves both corners, because the
+kit has a single set of extraction rules.
+
+The constraints are the block's sign-off constraints made self-contained. The
+project's own constraints take their port budgets from a procedure of the
+sign-off tool, which measures the clock tree when the file is read. The
+hand-off files need neither, because that result is written into them as the
+clock pin of one register for each clock. That pin belongs to the routed
+netlist, so the files are valid only with the netlist and parasitics of the
+same hand-off. The register is chosen at each corner on its own, as sign-off
+does, so each mode has one file for each corner. Times are in ps and
+capacitances in fF, the units of the ASAP7 libraries. Three analysis settings
+of sign-off are no SDC commands and must be set by the timing tool: on-chip
+variation analysis, recovery and removal checks, and clock-gating checks.
+
+The kit's ICG views make the clock arc conditional on ENA or SE, so OpenSTA
+passes no clock through a gate whose enable is held at 1, as every gate's is in
+shift. Sign-off, the hand-off constraints and the models therefore read the
+sequential libraries without that condition, and a top that times the block
+flat must do the same. The hand-off scripts write that copy at run time.
+
+Each timing model is written in a session of its own, because a session with
+both corners loaded gives the fast model the slow clock-to-output. The models
+are written from the constraints without their port drivers, since
+``write_timing_model`` counts an input's driving cell into every arc from that
+input (about 25 ps) and the chip level adds its own driver. In the driver's
+place each input gets the transition that the driver gives it at that corner,
+so that the block's first stages see the same edge as in sign-off. The tool sets
+port delays, port loads and derates aside while it writes a model, so the
+models hold the block's own delays with no on-chip variation, and the top must
+apply its own. The tool also writes only the late clock-to-output of each
+output, for hold checks too. The early model moves each clock-to-output table
+by the early minus the late arrival at that port, so a top reads the late model
+with ``read_liberty -max`` and the early one with ``read_liberty -min``.
+``scan_out[3]`` and ``scan_out[13]`` keep late tables there, because the
+fclk and pclk chain ends reach scan_out only under a crossing bound without a
+hold check. They carry no transfer in the functional modes. Scan shift has no
+model, so the chip level times shift on the block's netlist and parasitics with
+the shift constraints.
+
+Checks of the views
 -------------------
 
-The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide, at a pitch
-of 21.6 um for each net and running north to south over nearly the full height.
-Each VDD strap stands 3.2 um east of a VSS strap, and the abstract gives their
-positions. The block's M8 straps run east to west below them and are not pins.
-The top connects to the M9 straps, either with its own M9 straps on the same
-tracks or from the Pad layer through V9, and must hold them at the supply within
-its share of the drop.
+``make handoff-check`` reads each view with the tool that the chip level uses
+and compares the views with each other and with the sign-off run, which
+``HANDOFF_SIGNOFF`` names (``build/signoff/finch_dec`` unless given).
+``HANDOFF_CHECK_VIEWS`` lets it read views made elsewhere without making them
+again. Each
+session writes its figures into ``build/handoff/check`` and ends them with an
+end line, so that a session that stops early leaves figures that fail. A session
+that fails or runs past 30 minutes fails the target, and so does every
+difference beyond its tolerance.
 
-The specification's limit on static IR drop is 3% for each rail, and it covers
-the block and the top grid together, since their drops add. The block's sign-off
-analyses its own drop with every M9 strap as a source, and with 4 mW for each
-256x256 macro and 1.5 mW for each 128x64 macro. The top's grid gets the rest of
-the 3%.
+.. table:: Checks
 
-The abstract obstructs every layer from M1 to M9 over the whole outline, so the
-top neither routes nor places over the block. The block's rows end 2.16 um
-(eight rows) inside its outline, so the block needs no halo of its own. The pins
-are on the outline. The flow places each pin on one of the layers below, and
-the abstract gives each pin's layer and position.
+   =========  ================================================  ==============================================
+   View       Read by                                           Must agree
+   =========  ================================================  ==============================================
+   LEF        OpenROAD, after the kit's technology, cell and    class BLOCK, SIZE equal to sign-off's die,
+              SRAM LEFs                                         every pin on a routing layer, on the grid, at
+                                                                least minimum width and on its edge, pins
+                                                                equal to the netlist's ports
+   GDS        KLayout, with the kit's layer map                 outline equal to the LEF box, nothing outside
+                                                                it, every LEF pin labelled on its layer inside
+                                                                its LEF shape, no extra label
+   timing     OpenSTA, netlist, parasitics and each mode's      worst setup and hold within 2 ps of
+              constraints, one corner a session                 sign-off's, in every mode at SS and FF
+   models     OpenSTA, a test top that instantiates             input required and output arrival times of
+              ``finch_dec`` from each model, with the same      every ``strm_*``, ``ahb_*`` and ``pix_*`` port
+              clocks, drivers, loads and port delays            within 5 ps of the block's without derates
+   =========  ================================================  ==============================================
 
-.. table:: Pin edges
+The model check compares times counted from the clock edge at the block's
+clock port, which do not depend on the port delays: the time by which data
+must reach an input (late for setup, early for hold) and the time at which an
+output changes (late and early). The block's figures are taken from the same
+session as its slack, once with the sign-off derates and once without, and the
+models are held to the figures without.
 
-   ======  ==============================================  ============
-   Edge    Ports                                           Layers
-   ======  ==============================================  ============
-   west    ``strm_*``                                      M4, M6
-   north   ``ahb_*``                                       M5, M7
-   east    ``pix_*``                                       M4, M6
-   south   clocks                                          M7
-   south   resets, ``test_mode``, ``scan_en``, scan ports  M5, M7
-   ======  ==============================================  ============
+The ports that no register uses or drives (``ahb_haddr[1:0]``,
+``ahb_htrans[0]``, ``ahb_hwdata[31:12]``, and the constant outputs
+``ahb_hrdata[31:16]``, ``ahb_hreadyout`` and ``ahb_hresp``) have no arcs in the
+models, and the check requires that the block has no path there either.
 
-Estimates
----------
+On full2 the views were written again from its database at commit 20e8bae,
+with the hand-off scripts changed in the checkout. The GDS, LEF, netlist,
+parasitics and chain list came out byte for byte equal to full2's own hand-off,
+and the check gave these results.
 
-The SRAM macros have only a typical view, which stands in at SS and at FF.
-Every figure that rests on it is an estimate: the block's internal setup and
-hold through the macros (timed with twice the on-chip derate), the macros'
-clock pin loads within the models' clock-tree figures, the block's power, and
-its IR drop, which uses the fixed macro powers above. The port
-budgets and the models' port arcs do not depend on the SRAM views.
+.. table:: Checks of full2's views
+
+   =========  ============================================================  ======
+   View       Result                                                        Verdict
+   =========  ============================================================  ======
+   LEF        CLASS BLOCK, SIZE 374.436 BY 188.460 equal to final-full2's   pass
+              die, 261 signal pins equal to the netlist's ports, all on
+              their edges, VDD and VSS with 17 M9 straps each
+   GDS        outline (0, 0) to (374.436, 188.460) equal to the LEF box,    pass
+              263 of 263 pins labelled inside their LEF shape
+   timing     all twelve worst slacks equal to final-full2's to 0.1 ps,     pass
+              among them setup -56.9 ps in high at SS and hold -3.0 ps in
+              shift at SS
+   models     pixel ports within 1.1 ps at both corners, stream and AHB     fail
+              ports within 4.0 ps at FF but 3.4 to 5.7 ps late at SS, 196
+              figures over the 5 ps tolerance
+   =========  ============================================================  ======
+
+.. table:: Model minus block, high rate, in ps (low rate gives the same differences)
+
+   ===================  ================  ====  ====
+   Port                 Figure            SS    FF
+   ===================  ================  ====  ====
+   ``strm_sof``         required, late    4.9   3.4
+   ``strm_sof``         required, early   4.2   2.9
+   ``strm_ready``       arrival, late     5.1   3.5
+   ``strm_ready``       arrival, early    5.6   3.8
+   ``ahb_hwdata[0]``    required, late    5.7   3.9
+   ``ahb_hwdata[0]``    required, early   5.0   3.5
+   ``ahb_hrdata[0]``    arrival, late     4.4   2.8
+   ``ahb_hrdata[0]``    arrival, early    5.0   3.2
+   ``pix_line_start``   required, late    1.1   0.5
+   ``pix_line_start``   required, early   -0.5  -0.1
+   ``pix_data[0]``      arrival, late     -0.4  -0.3
+   ``pix_data[0]``      arrival, early    0.6   -0.1
+   ===================  ================  ====  ====
+
+Every fclk figure of the models is about 5 ps late at SS, because the fclk
+port net is long (15.8 fF). In the block the sign-off driver sees that net as an
+RC load and takes 42.8 ps, and the first clock buffer 27.8 ps more. In the test
+top the same driver sees the model's pin as a lumped 15.8 fF and takes 29.2 ps,
+while the model, made with an ideal edge at the pin, gives the first buffer
+46.3 ps. The sum is 4.9 ps late, which makes the models optimistic by up to
+5.7 ps for setup at the stream and AHB inputs and for hold after the stream and
+AHB outputs at SS. pclk's port net is short (3.2 fF) and shows no such offset.
+The fix belongs in the layout. The fclk tree's root buffer stands at
+(110.2, 114.8) um, about 150 um of wire from the pin, and a buffer at the pin
+would make the port net short enough for a pin capacitance to describe it.
+Against the block with its sign-off derates the models differ by 11 to 36 ps,
+which is the 5% on-chip variation that they leave to the top.
+
+The check was also run once on a deliberately bad input for each view, and each
+failed as it should:
+
+.. table:: Checks on bad inputs (views of full2, one file replaced)
+
+   ==========================================  ====================================================
+   Bad input                                   Result
+   ==========================================  ====================================================
+   LEF with the next run's SIZE, 377.460 BY     LEF check fails: the east and north pins lie away
+   186.840, and full2's pins                    from the outline and outside it
+   GDS with the label of ``pix_valid`` moved    GDS check fails: the label lies on no LEF shape of
+   1 um north                                   the pin
+   high-rate SDC with dpll_clk at 950 ps        timing check fails: setup -106.9 ps at SS against
+                                                sign-off's -56.9 ps
+   high-rate SS model written with              model check fails: stream and AHB figures 19 to
+   ``set_driving_cell`` left in                 29 ps late, pixel figures 3 to 6 ps
+   sign-off run folder that does not exist      every timing comparison fails for want of its
+                                                sign-off figure
+   ==========================================  ====================================================
+
+Known limits and open items
+---------------------------
+
+The block is not signed off. The rows below come from full2 and its sign-off
+run final-full2, unless the row says otherwise. The models and the SDC carry
+the timing as it is, so the misses show at the top too.
+
+.. table:: Known limits
+
+   ====================================  ======================================================  ===================
+   Item                                  Figure                                                  Run
+   ====================================  ======================================================  ===================
+   die aspect                            1.99, against 2:1 to 2.5:1                              full2 (next run
+                                                                                                 planned at 2.02)
+   setup, high rate at SS                -56.9 ps, 85 endpoints into the line buffer's           final-full2
+                                         write-data registers
+   hold at FF                            -8.2 ps, 6 endpoints in high and low, 10 in shift,      final-full2
+                                         in the line buffer
+   hold in shift at SS                   -3.0 ps, ``scan_in[13]`` to the first flip-flop of      final-full2
+                                         the pclk chain
+   insertion delay (limit 350 ps)        dclk 471 ps (506 ps in low), test_clk 570 ps,           full2
+                                         fclk 320 ps, pclk 266 ps
+   skew (limit 80 ps)                    dclk 237 ps, test_clk 248 ps, fclk 137 ps, pclk 76 ps   full2
+   dclk port registers                   up to 93 ps from the clock's mean arrival (limit        final-full2
+                                         50 ps)
+   slew (limit 320 ps)                   70 pins over at SS, worst 384 ps                        final-full2
+   four-state netlist simulation         ``pix_data`` reads unknown after reset on the final     full2
+                                         netlist
+   SRAM views                            typical only, standing in at SS and FF                  every run
+   timing models, fclk ports at SS       up to 5.7 ps late against the block, over the check's   hand-off of full2
+                                         5 ps, so ``make handoff-check`` fails (long fclk
+                                         port net)
+   timing models                         no on-chip variation, scalar setup and hold checks at   hand-off of full2
+                                         the sign-off driver's transition
+   switching result                      no result file named yet, so ``make handoff`` fails     hand-off of full2
+                                         until ``SWITCHING_RESULT`` gives one
+   ====================================  ======================================================  ===================
+
+Every figure that rests on the typical-only SRAM view is an estimate: the
+block's internal setup and hold through the macros (timed with twice the
+on-chip derate), the macros' clock pin loads within the models' clock-tree
+figures, the block's power, and its IR drop. The port budgets and the models'
+port arcs do not depend on the SRAM views.

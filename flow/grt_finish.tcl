@@ -1,9 +1,8 @@
 # Slew, setup and hold again after the hold repair at global route
 
-# The stage repairs slew before it repairs hold, and its hold cells then drive what the slew repair had left: in
-# full2, weak hold cells at the driver end of the long nets from the pipes to the line buffer's write-data registers
-# gave 70 pins over the slew limit and 85 setup misses of up to 57 ps after extraction. So slew and capacitance are
-# repaired once more, then setup, and hold last, since a hold repair never takes setup slack below its margin.
+# The stage repairs slew before it repairs hold, and its hold cells then drive what the slew repair had left: in a
+# trial on full2's database, 10 signal nets were over the slew limit after the hold repair. So slew and capacitance
+# are repaired once more, then setup, and hold last, since a hold repair never takes setup slack below its margin.
 proc grt_summary {label} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]

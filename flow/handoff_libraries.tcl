@@ -20,3 +20,31 @@ proc corner_libraries {corner} {
 
   return [lmap file $files {file join $lib_dir $file}]
 }
+
+# Liberty files of one corner as sign-off times with them
+# The kit's ICG views make the clock arc conditional on ENA or SE, so a gate with either held at 1 (every gate in
+# scan shift) passes no clock edge in OpenSTA, and its registers drop out of timing and out of the mean arrival that
+# sets the port budgets. The sequential files are therefore copied into folder without that condition.
+proc timing_libraries {corner folder} {
+  file mkdir $folder
+  set files {}
+  foreach library [corner_libraries $corner] {
+    if {[string match *_SEQ_* $library]} {
+      set file [open $library]
+      set text [read $file]
+      close $file
+      set unconditional [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
+      if {$unconditional eq $text} {
+        error "timing_libraries: no ICG clock condition found in $library"
+      }
+      # Sessions of the same corner run side by side, so each writes its own file and renames it into place.
+      set library [file join $folder [file tail $library]]
+      set file [open $library.[pid] w]
+      puts -nonewline $file $unconditional
+      close $file
+      file rename -force $library.[pid] $library
+    }
+    lappend files $library
+  }
+  return $files
+}

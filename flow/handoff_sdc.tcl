@@ -1,25 +1,22 @@
-# Hand-off constraints of one mode, self-contained and resolved against the routed database
+# Hand-off constraints of one mode at one corner, self-contained and resolved against the routed database
 
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set database $::env(HANDOFF_DB)
 set parasitics $::env(HANDOFF_SPEF)
 set constraints constraints/$mode.sdc
-set output $::env(HANDOFF_DIR)/finch_dec_$mode.sdc
+set output $::env(HANDOFF_DIR)/finch_dec_${mode}_$corner.sdc
 
-# Both corners
-# The port budgets are set against the register whose clock arrives nearest its domain's mean, and with both corners
-# loaded that register is chosen for the two corners together, so one file serves both.
+# One corner
+# Sign-off takes each port budget's reference register at each corner on its own, so the hand-off does the same. On
+# full2 one register for both corners, chosen with the kit's ICG views, put the hold slack of scan shift 23 ps above
+# sign-off's at SS, where it hid the miss at scan_in[13], and 17 ps below it at FF.
 source [file join [file dirname [info script]] handoff_libraries.tcl]
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [corner_libraries $corner] {
-    read_liberty -corner $corner $lib
-  }
+foreach lib [timing_libraries $corner $::env(HANDOFF_DIR)/logs/liberty] {
+  read_liberty $lib
 }
 read_db $database
-foreach corner {slow fast} {
-  read_spef -corner $corner $parasitics
-}
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $constraints
 
@@ -35,7 +32,7 @@ close $file
 # The mode files set them only once the tree is built, and the hand-off describes the routed block.
 set built_clocks "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {\n  set_propagated_clock \[all_clocks\]\n}"
 if {[string first $built_clocks $text] < 0} {
-  error "handoff_sdc $mode: the propagated-clock block of $constraints has changed form"
+  error "handoff_sdc $mode $corner: the propagated-clock block of $constraints has changed form"
 }
 set text [string map [list $built_clocks "set_propagated_clock \[all_clocks\]"] $text]
 
@@ -62,7 +59,7 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
     set pin_name [get_full_name [dict get $words -reference_pin]]
     set matches [get_pins -quiet $pin_name]
     if {[llength $matches] != 1 || [get_full_name [lindex $matches 0]] ne $pin_name} {
-      error "handoff_sdc $mode: reference pin $pin_name of $clock does not name exactly one pin"
+      error "handoff_sdc $mode $corner: reference pin $pin_name of $clock does not name exactly one pin"
     }
     set reference " -reference_pin \[get_pins {$pin_name}\]"
     dict set resolved $clock $pin_name
@@ -72,21 +69,39 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
 
 # Leftovers
 if {[regexp -line {^\s*source\s} $text]} {
-  error "handoff_sdc $mode: a source command is left in the hand-off constraints"
+  error "handoff_sdc $mode $corner: a source command is left in the hand-off constraints"
 }
 foreach word {at_mean_arrival mean_clock_arrival clock_tree_built} {
   if {[string first $word $text] >= 0} {
-    error "handoff_sdc $mode: '$word' is left in the hand-off constraints"
+    error "handoff_sdc $mode $corner: '$word' is left in the hand-off constraints"
   }
 }
 
 set file [open $output w]
-puts $file "# finch_dec $mode mode, resolved against [file tail $database] (times in ps, capacitances in fF)"
+puts $file "# finch_dec $mode mode at the $corner corner, resolved against [file tail $database] (times in ps, capacitances in fF)"
 puts $file ""
 puts $file $text
 close $file
 
-dict for {clock pin_name} $resolved {
-  utl::report "handoff_sdc $mode: $clock budgets referenced to $pin_name"
+# Port transitions for the timing models
+# The models are written without port drivers (see handoff_timing_model.tcl), and then their arcs would assume a
+# step at every input. We record the transition that the sign-off driver gives at each input, clock ports included,
+# so that the model's first stages see the same edge as the block's.
+set file [open $::env(HANDOFF_DIR)/logs/transitions_${mode}_$corner.sdc w]
+foreach port [all_inputs] {
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set slew [get_property $port slew_${side}_$edge]
+      puts $file "set_input_transition -$edge -$side [format %.2f $slew] \[get_ports {[get_full_name $port]}\]"
+    }
+  }
 }
-utl::report "handoff_sdc $mode: wrote $output"
+close $file
+
+dict for {clock pin_name} $resolved {
+  utl::report "handoff_sdc $mode $corner: $clock budgets referenced to $pin_name"
+}
+utl::report "handoff_sdc $mode $corner: wrote $output"

@@ -4,16 +4,18 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set database $::env(HANDOFF_DB)
 set parasitics $::env(HANDOFF_SPEF)
-set constraints $::env(HANDOFF_DIR)/finch_dec_$mode.sdc
+set constraints $::env(HANDOFF_DIR)/finch_dec_${mode}_$corner.sdc
 set model_constraints $::env(HANDOFF_DIR)/logs/model_${mode}_$corner.sdc
 set library_name finch_dec_${mode}_$corner
 set output $::env(HANDOFF_DIR)/$library_name.lib
+set early_output $::env(HANDOFF_DIR)/${library_name}_early.lib
+file delete $early_output
 
 # One corner
 # With several corners loaded, write_timing_model gives the fast model the slow clock-to-output, which hides hold
 # misses at the top.
 source [file join [file dirname [info script]] handoff_libraries.tcl]
-foreach lib [corner_libraries $corner] {
+foreach lib [timing_libraries $corner $::env(HANDOFF_DIR)/logs/liberty] {
   read_liberty $lib
 }
 read_db $database
@@ -22,7 +24,7 @@ read_spef $parasitics
 # Constraints without port drivers
 # write_timing_model counts an input's driving cell into every arc from that input, the clock ports' too (about
 # 25 ps), and the integrating level counts its own driver again. The model therefore reads the hand-off constraints
-# without set_driving_cell.
+# without set_driving_cell, and with the transition that the driver gives at each input in its place.
 set file [open $constraints]
 set text [read $file]
 close $file
@@ -36,8 +38,12 @@ set text [join $kept "\n"]
 if {[string first set_driving_cell $text] >= 0} {
   error "handoff_timing_model $mode $corner: a set_driving_cell in $constraints is not on a line of its own"
 }
+set file [open $::env(HANDOFF_DIR)/logs/transitions_${mode}_$corner.sdc]
+set transitions [read $file]
+close $file
 set file [open $model_constraints w]
 puts $file $text
+puts $file $transitions
 close $file
 read_sdc $model_constraints
 
@@ -76,3 +82,60 @@ if {$failed} {
   error "handoff_timing_model $mode $corner: the model does not match the block"
 }
 utl::report "handoff_timing_model $mode $corner: wrote $output"
+
+# Early model
+# write_timing_model gives each output only its late clock-to-output, for hold checks too, so a top that times hold
+# on the model sees an output change up to 220 ps later than it can (strm_ready at SS on full2). We write a second
+# library for min analysis (read_liberty -min) in which each clock-to-output table is moved by the early minus the
+# late arrival at the port. Both are measured as the model was made, without derates, port loads or port delays.
+unset_timing_derate
+set_load 0 [all_outputs]
+
+proc port_arrival {clock port edge side} {
+  set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+}
+
+set lines {}
+set pin ""
+set clock ""
+set type ""
+set table ""
+set shifted 0
+set kept {}
+foreach line [split $liberty "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set clock ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> clock]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+            && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set edge [dict get {cell_rise rise cell_fall fall} $table]
+    set late [port_arrival $clock [get_ports $pin] $edge max]
+    set early [port_arrival $clock [get_ports $pin] $edge min]
+    if {$late ne "" && $early ne ""} {
+      set values [lmap value [split $values ,] {format %.5f [expr {$value + $early - $late}]}]
+      set line "$head[join $values ,]$tail"
+      incr shifted
+    } elseif {[string match scan_out* $pin]} {
+      # The chain ends on fclk and pclk reach scan_out, which is timed on dclk, only under a crossing bound
+      # without a hold check, so they have no early path. Their tables stay late, and they carry no transfer here.
+      dict set kept $pin 1
+    } else {
+      error "handoff_timing_model $mode $corner: no $edge path from $clock to $pin"
+    }
+  }
+  lappend lines $line
+}
+set text [join $lines "\n"]
+regsub {^library \(\w+\)} $text "library (${library_name}_early)" text
+set file [open $early_output w]
+puts -nonewline $file $text
+close $file
+utl::report "handoff_timing_model $mode $corner: wrote $early_output, $shifted clock-to-output tables moved,\
+  late tables kept for [join [dict keys $kept] {, }]"
