@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CORES ?= 8
 CONFIG := signoff/finch_dec.toml
 
-.PHONY: all cases cases-check model-test bench ci check-vt signoff clean
+.PHONY: all cases cases-check model-test bench ci ci-bench check-vt signoff clean
 
 all: bench
 
@@ -30,11 +30,20 @@ include flow/handoff.mk
 include tests/tests.mk
 include tests/scan.mk
 
+# The bench checks and the flow to global placement share nothing, so they run side by side, the flow on
+# FLOW_THREADS and the bench on the other cores.
 ci: cases-check model-test
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-place
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory ci-bench > build/signoff/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-place; place=$$?; \
+	wait $$bench; status=$$?; cat build/signoff/ci-bench.log; \
+	test $$place -eq 0 -a $$status -eq 0
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
 	$(MAKE) check-floorplan
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) -j $$(( $(CORES) > $(FLOW_THREADS) + 1 ? $(CORES) - $(FLOW_THREADS) : 1 )) \
+	  --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Full build to GDS, the timing ECO, the sign-off command and the project's own checks. Every check runs, and the
 # target fails at the end if any of them failed.
