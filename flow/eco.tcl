@@ -1,95 +1,296 @@
 # finch_dec timing ECO on the routed database
 
+set eco_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_CONSTRAINTS)
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set eco_input $::env(ECO_INPUT)
+log_cmd read_db $eco_input/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
-set eco_results $::env(ECO_RESULTS)
+set block [ord::get_db_block]
+
+# Extracted wires at both corners
+# The final report wrote this SPEF from the same database. It is read before the constraints, so that the port budgets
+# count from the register nearest the extracted mean arrival, as in sign-off.
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $eco_input/6_final.spef
+}
+
+# Constraints
+# The flow constraints time the functional clocks and test_clk together with scan_en and test_mode free, so one pass
+# repairs the shift paths as well as those of both functional modes.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Untouched nets keep their extracted parasitics. Repair estimates the nets it changes from their global routes, so
+# the router's guides are loaded first, and congestion must not stop the repair's own incremental routes.
+est::set_parasitics_src detailed_routing
+grt::have_routes
+grt::set_allow_congestion 1
 
 # Net names
 # Verilog keeps nets and instances in one name space, so a net that shares an instance's name makes the netlist
 # unreadable. Databases built before the clock-tree stage named its test-clock delay nets apart have such nets.
 set renamed 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   set name [$net getName]
-  if {[[ord::get_db_block] findInst $name] != "NULL"} {
+  if {[$block findInst $name] != "NULL"} {
     $net rename "${name}_net"
     incr renamed
   }
 }
 utl::report "ECO: $renamed nets renamed apart from instances"
 
-# Cells before the repair
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc slew_violations {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -max_count 1000000
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
 }
 
-# Repair
-# The router keeps every wire that it is not told to redo, so the nets of new, resized or moved cells lose theirs.
-# With ECO_REPAIR at 0 the stage only renames, and the routed wires stay as they are.
+proc report_slack {stage} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::report [format "ECO %s, flow constraints, %s: setup %.1f ps, hold %.1f ps, %d slew violations" $stage \
+      $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [slew_violations $corner]]
+  }
+  utl::report [format "ECO %s, flow constraints: %d setup and %d hold endpoints violated" $stage \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# Each net's pins, and each cell's master and location, so that the nets that change can be found after the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_pin_map {block} {
+  set map [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set map [$net getName] [net_pins $net]
+    }
+  }
+  return $map
+}
+
+proc cell_map {block} {
+  set map [dict create]
+  foreach inst [$block getInsts] {
+    dict set map [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $map
+}
+
+report_slack before
+
 set repair $::env(ECO_REPAIR)
-if {$repair} {
-  remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  detailed_placement
-  check_placement
-}
+if {!$repair} {
+  utl::report "ECO: repair skipped, every wire stays as routed"
+} else {
+  log_cmd remove_fillers
+  set nets_before [net_pin_map $block]
+  set cells_before [cell_map $block]
 
-set changed_nets [dict create]
-set new_cells 0
-set changed_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  # Repair
+  # Slew first, then setup, then hold, which must not undo the setup repair. Only the nets that a repair changes
+  # are routed again below.
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+
+  # Hold endpoints left by the repair
+  # repair_timing can give up on a few endpoints (RSZ-0064) whose drivers it cannot buffer. Those get a delay cell
+  # in front of the endpoint itself, where the setup slack allows it.
+  set hold_cell [get_lib_cells */$::env(ECO_HOLD_CELL)]
+  set hold_cells 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach end $ends {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set setup [sta::find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $setup] && [[lindex $setup 0] slack] < $::env(ECO_HOLD_CELL_SETUP) * 1e-12} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      set dbu [$block getDbUnitsPerMicron]
+      log_cmd insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
+        -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+        -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+      incr hold_cells
+    }
+  }
+  utl::report "ECO: $hold_cells delay cells before hold endpoints"
+
+  # Placement
+  # Unchanged cells are locked, so that only new and resized cells move, and are placed again afterwards.
+  set cells_after [cell_map $block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] == [dict get $cells_after $name]
+        && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd global_route -start_incremental
+  if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets to route again
+  # A net is routed again when its pins changed or one of its cells is new, resized or moved. The router keeps every
+  # other wire.
+  set cells_after [cell_map $block]
+  set changed_nets [dict create]
+  set new_cells 0
+  set changed_cells 0
+  set changes [open $::env(REPORTS_DIR)/7_eco_changes.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+      if {[dict get $cells_before $name] == [dict get $cells_after $name]} {
+        continue
+      }
+      puts $changes "changed $name [dict get $cells_before $name] [dict get $cells_after $name]"
+      incr changed_cells
+    } else {
+      puts $changes "new $name [dict get $cells_after $name]"
+      incr new_cells
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  set removed_cells 0
+  dict for {name cell} $cells_before {
+    if {[$block findInst $name] == "NULL"} {
+      puts $changes "removed $name $cell"
+      incr removed_cells
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    incr changed_cells
-  } else {
-    incr new_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [net_pins $net]} {
+      dict set changed_nets $name $net
     }
   }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $changed_nets {
+    puts $changes "net $name"
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-utl::report "ECO: $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets to reroute"
-if {$repair} {
-  global_route -end_incremental
+  close $changes
+  utl::report "ECO: $new_cells new cells, $changed_cells resized or moved, $removed_cells removed,\
+    [dict size $changed_nets] nets changed"
+
+  # Global routes of the changed nets
+  # -allow_congestion keeps the router from ripping up routed nets that share a congested tile.
+  log_cmd global_route -end_incremental -allow_congestion
+  report_slack "after repair (changed nets on global routes)"
 }
 
-# Routing of the changed nets
-if {[dict size $changed_nets] > 0} {
+# Detailed routing
+# Nets that keep their wires are left alone by the router's first passes, which route only the unwired nets. The
+# router still builds every worker of the die in those passes, and on full2 its memory grew past 15 GB a few minutes
+# into the first pass with only 386 nets to route.
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1} {
+    lappend unrouted $net
+  }
+}
+utl::report "ECO: [llength $unrouted] nets to route"
+
+if {[llength $unrouted] > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args [concat $route_args $::env(DETAILED_ROUTE_ARGS)]
   }
-  detailed_route {*}$route_args
+
+  # DRT-1231 (a pin without access point) can stop the router on a net that was not changed, next to one that was.
+  # That net's wire is destroyed too, and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set iterm [$block findITerm $pin]
+      set net [expr {$iterm == "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net != "NULL" && [$net getWire] != "NULL"} {
+        utl::report "ECO: routing again net [$net getName], whose pin $pin had no access point"
+        odb::dbWire_destroy [$net getWire]
+        lappend unrouted $net
+      }
+    }
+  }
+  utl::report "ECO: [drt::detailed_route_num_drvs] routing violations after detailed routing"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
+set open 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1} {
+    incr open
+  }
+}
+utl::report "ECO: [llength [lsort -unique $unrouted]] nets routed again, $open nets without wires"
+if {$open > 0} {
+  error "ECO: $open nets have no wires"
+}
+
 # Fill and supplies
 if {$repair} {
-  filler_placement $::env(FILL_CELLS)
+  log_cmd filler_placement $::env(FILL_CELLS)
 }
 global_connect
 check_placement
 
 # The final report extracts the wires after it has written the database. Extraction here would rewrite every
 # wire's encoding first, and the GDS stream then loses short M2 segments.
-write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+set status [read [set file [open /proc/self/status]]]
+close $file
+regexp {VmHWM:\s+(\d+)} $status -> peak
+utl::report [format "ECO: %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $eco_start) / 60.0}] \
+  [expr {$peak / 1048576.0}]]

@@ -54,12 +54,19 @@ flow-final-from-grt:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Timing ECO on the routed database, then the final report and GDS of the result under build/eco
+# Timing ECO on the routed database: repair with the extracted wires, route only the changed nets, then the final
+# report and GDS of the result under build/eco, and the slack of both databases in every sign-off mode
 ECO_BUILD ?= build/eco
+ECO_INPUT ?= $(FLOW_BUILD)/results
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
+ECO_HOLD_CELL_SETUP ?= 100
+# Repair is off by default. On full2 the router's first pass over the routed block, with only the changed nets to
+# route, went past 15 GB within minutes, so with repair on the stage needs more memory than a run is given here.
 ECO_REPAIR ?= 0
+ECO_MODES ?= high low shift
 
 ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -76,12 +83,30 @@ ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 flow-eco:
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_RESULTS=$(abspath $(ECO_BUILD))/results ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REPAIR=$(ECO_REPAIR) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	cp $(FLOW_BUILD)/logs/7_eco.log $(ECO_BUILD)/logs/
 	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
+	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELL_SETUP=$(ECO_HOLD_CELL_SETUP) \
+	  ECO_REPAIR=$(ECO_REPAIR) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory flow-eco-report
+
+# Slack before and after the ECO in each sign-off mode and corner, from each database's own extracted SPEF
+.PHONY: flow-eco-report
+flow-eco-report:
+	@for label in before after; do \
+	  results=$$([ $$label = before ] && echo $(abspath $(ECO_INPUT)) || echo $(abspath $(ECO_BUILD))/results); \
+	  for mode in $(ECO_MODES); do \
+	    for corner in slow fast; do \
+	      ECO_REPORT_LABEL=$$label ECO_REPORT_DB=$$results/6_final.odb ECO_REPORT_SPEF=$$results/6_final.spef \
+	        ECO_REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc ECO_REPORT_CORNER=$$corner \
+	        $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
+	        RUN_LOG_NAME_STEM=7_eco_report_$${label}_$${mode}_$$corner > /dev/null || exit 1; \
+	    done; \
+	  done; \
+	done; \
+	grep -h '^ECO' $(ECO_BUILD)/logs/7_eco.log $(ECO_BUILD)/logs/7_eco_report_*.log | tee $(ECO_BUILD)/reports/7_eco_slack.txt
 
 # Placed figures at the slow corner
 flow-report-placed: flow-place
