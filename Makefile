@@ -60,11 +60,13 @@ signoff: flow-final
 	$(MAKE) check-vt FLOW_DB=$(FINAL_ODB) || failed="$$failed vt"; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan"; \
 	$(MAKE) switching || failed="$$failed switching"; \
+	$(MAKE) switching-netlist-zero-delay NETLIST=$(FINAL_NETLIST) || failed="$$failed switching-netlist-zero-delay"; \
 	$(MAKE) switching-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed switching-netlist"; \
 	$(MAKE) four-state || failed="$$failed four-state"; \
 	$(MAKE) four-state-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed four-state-netlist"; \
 	$(MAKE) handoff HANDOFF_DB=$(FINAL_ODB) HANDOFF_SPEF=$(FINAL_RESULTS)/6_final.spef \
-	  HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds || failed="$$failed handoff"; \
+	  HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds SWITCHING_RESULT=$(SWITCH_RESULT) || failed="$$failed handoff"; \
+	$(MAKE) handoff-check HANDOFF_SIGNOFF=build/signoff/finch_dec || failed="$$failed handoff-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -209,3 +209,14 @@ fail there.
        start with dpll_clk stopped high still fails, outside the
        specification, and is listed.
      - ``make four-state-netlist`` on full2's synthesized and final netlists
+   * - 23
+     - The switching run on a netlist with zero delay cannot show a phase cut
+       by the mux's real timing. Timed with the routed delays, every high-rate
+       dclk low phase at the flip-flops is 446 to 454 ps at SS, because the
+       dpll leg, the mux's OR3x4 output gate (26 ps faster rising than
+       falling) and the tree distort the duty cycle of a 1 GHz clock.
+     - serious
+     - None yet. A clock path with matched rise and fall (a balanced output
+       gate, an even number of inverting stages in the tree) is needed to
+       hold both phases at 500 ps; the miss is listed.
+     - ``make switching-netlist`` (SDF at SS and FF, full2)

@@ -256,6 +256,160 @@ synthesis with four Verilator threads stopped at its former time limit of
 netlist and on a netlist that does not compile.
 
 
+Timed switching run
+-------------------
+
+The zero-delay runs check the mux handshake through the netlist's own gates,
+but a cut phase that comes from the real delays of the legs, the mux and the
+tree cannot appear in them. ``make switching-netlist`` therefore simulates the
+routed netlist with the delays of the routed database, once at SS and once at
+FF, with the same testbench, seed and 100 switches as the other switching
+runs. The two corners run side by side with one thread each, and
+``make switching-netlist-zero-delay`` keeps the Verilator run at zero delay.
+
+For each corner, ``flow/write_sdf.tcl`` reads the database, the corner's
+Liberty files (the same set as the hand-off views), the extracted parasitics
+and the port drivers and loads of the sign-off constraints without their
+derates, and writes an SDF with OpenSTA's ``write_sdf``. The kit has one
+extraction corner, so the SS and FF runs differ in their cell libraries only
+(the sign-off command's SS, TT and FF parasitics are the same file apart from
+the date line). The SS run takes the maximum of each delay pair and the FF run
+the minimum. ``tests/switching/clock_probes.tcl`` walks the dclk tree from the
+output gate of the mux and picks, in each quarter of the core, the flip-flop
+farthest from the mux that no functional clock gate stops.
+
+The simulator is Icarus Verilog 13 with the kit's cell models, compiled with
+``-gspecify`` so that their specify paths carry delays. We first annotated the
+SDF with ``$sdf_annotate``. It matches IOPATH entries to the models' specify
+paths and, with ``-ginterconnect``, puts INTERCONNECT delays on the load pins,
+but on this netlist it cannot be used:
+
+- It reads every value in the cell's time unit and ignores TIMESCALE, so an
+  SDF in picoseconds gives delays 1,000 times too long.
+- It splits instance paths at every dot, so the escaped names of a flat
+  netlist (``\u_clock_mux.u_dclk_or``) are not found.
+- It stops at the COND expressions that OpenSTA writes
+  (``(COND (ENA) | (~ENA & SE) ...)``), and it ignores COND and TIMINGCHECK
+  entries in any case.
+- Every entry is looked up by a linear search of the top level's 87,000
+  instances. Annotating the SS file took 5,146 s before the first time step.
+- It could not insert a wire delay into at least 170 macro data and address
+  pin bits whose driver also feeds the same bit of another macro
+  (``Could not find intermodpath``).
+
+``tests/switching/annotate_netlist.py`` therefore writes the SDF's delays into
+a copy of the netlist. ``tests/switching/timed_cells.py`` makes copies of the
+kit models under the netlist's cell names in which every specify path takes
+its rise and fall delay from an instance parameter, and each instance of the
+netlist copy sets them from its IOPATH entries. Each load pin with an
+INTERCONNECT delay is fed by a delayed continuous assignment of its net. Both
+kinds of delay are inertial, as in the annotated case, so a pulse shorter than
+a gate's delay is filtered at that gate. Escaped names lose their dots and
+brackets (``u_clock_mux__u_dclk_or``), and the script stops if two names meet.
+
+.. table:: Annotation of the timed run (SS and FF alike)
+
+   =================================  ===========  ==========================================
+   SDF content                        Entries      In the simulation
+   =================================  ===========  ==========================================
+   INTERCONNECT to cell and macro     212,646      delayed assignment at each load pin
+   pins
+   INTERCONNECT to output ports       116          not annotated, zero delay (the testbench
+                                                   samples outputs half a pclk period later)
+   IOPATH                             153,997      path parameters, 156,823 paths
+   IOPATH with COND                   139,202      merged into the path, the largest (SS) or
+                                                   smallest (FF) delay of the conditions
+   of the IOPATH, macro read bits     2,304        one clock-to-output path for each bus,
+                                                   218 ps (the macros' typical view)
+   Timing checks                      670,984      not annotated (Icarus runs none)
+   of which on the 1,003 clock gates  18,054       the two leg gates: the testbench's check
+                                                   below; the others: sign-off timing
+   =================================  ===========  ==========================================
+
+Icarus runs no timing check, and it turns the kit models' delayed data and
+clock signals into plain copies. Nothing in the simulation therefore checks
+setup, hold, recovery, removal or pulse width on the 17,030 flip-flops and
+1,003 clock gates; these rest on sign-off timing at SS and FF with the same
+parasitics, and the pulse widths of dclk are what the run measures. The one
+place where a missed check could itself make a cut phase is the latch of a
+leg gate, so the testbench holds the ENA pin of ``u_fclk_gate`` and
+``u_dpll_gate`` to the setup and hold limits of the annotated corner at every
+rising edge of the gate's own clock pin. Outside resets a miss fails the run.
+A reset clears the dpll leg asynchronously to dpll_clk, and misses there are
+only counted. Metastability of the synchronizers is not modeled.
+
+The model copies differ from the kit files in four ways, each for Icarus:
+they run at 1 ps precision instead of 10 ps; the edge-sensitive ``ifnone``
+paths of DFFASRHQNx1, which Icarus rejects, hold unconditionally (they carry
+the zero-delay set and reset arcs); every storage primitive starts at 0; and
+a flip-flop whose clock is still unknown while its data settles at time zero
+keeps its state. Without the last two, the write pointer of the output FIFO
+starts unknown and stays unknown, since synthesis folded its synchronous reset
+into Q AND NOT Q, and a clock gate fed from it makes its leaf clock unknown.
+
+Each run measures every high and low phase at the output pin of
+``u_clock_mux.u_dclk_or``, at the clock pins of the four quarter flip-flops,
+and at the clock and gated-clock pins of both leg gates. The five dclk pins
+are held to the 500 ps limit, and the leg pins are reported. The testbench
+writes its summary after every switch, so a run stopped by its time limit
+still records how far it got. The result of both corners is written to
+``build/tests/switching_netlist/switching_result.txt`` (switches, shortest
+phase of every measured pin, frames compared, mismatches, the leg gates'
+margins, and what was annotated).
+
+.. table:: Timed runs of the final netlist (seed 1, stopped after 3,453 s)
+
+   ======================================  ===============  ===============
+   Pin or figure                           SS               FF
+   ======================================  ===============  ===============
+   dclk at ``u_dclk_or/Y``, high / low     530 / 470 ps     515 / 485 ps
+   northwest flip-flop                     552 / 448 ps     532 / 468 ps
+   northeast flip-flop                     554 / 446 ps     532 / 468 ps
+   southwest flip-flop                     546 / 454 ps     524 / 476 ps
+   southeast flip-flop                     551 / 449 ps     530 / 470 ps
+   fclk leg at ``u_fclk_gate/CLK``         1,004 / 996 ps   1,005 / 995 ps
+   dpll leg at ``u_dpll_gate/CLK``         503 / 497 ps     502 / 498 ps
+   ``u_fclk_gate`` ENA setup / hold        58.0 / 100.7 ps  38.3 / 62.9 ps
+   margin
+   ``u_dpll_gate`` ENA setup / hold        -15.4 / 74.4 ps  142.2 / 41.2 ps
+   margin                                  (1 miss, in a
+                                           reset)
+   Switches reached of 100                 34               34
+   Frames compared, mismatches             38, 0            38, 0
+   Result                                  FAIL             FAIL
+   ======================================  ===============  ===============
+
+Both corners fail the 500 ps limit, and not at a switch. In high rate every
+dclk low phase is short by the duty-cycle distortion of the path from the
+dpll_clk port to the flip-flops: the dpll leg still has 497 ps low phases at
+its gate, the OR3x4 of the mux rises about 26 ps faster than it falls at SS,
+and the tree adds another 20 to 25 ps. A 1 GHz clock with a 50% source can keep
+both phases at 500 ps only with no distortion at all, so the limit as the
+specification states it holds in zero-delay simulation only. Within the
+switches and resets no phase was shorter than the steady-state phases above,
+the leg gates met their enable limits outside resets, and every compared frame
+matched the reference model. At SS one reset cleared the dpll leg's enable
+15 ps inside its setup window, which the mux accepts because the dclk domain is
+held in reset until four clean edges of the restarted fclk leg.
+
+The rate was 26 ns of simulated time a second at either corner (89.6 us in
+3,453 s, load included), and the preparation (SDF, clock pins, netlist copy)
+and the compile take about 100 s. A run of 100 switches covers 254 us, so it
+needs about 2.7 hours at one thread, well over the hour that make signoff
+allows a corner. The time limit of a corner (``SWITCH_LIMIT``, 5,400 s) stops the run,
+and the result then gives the switches reached.
+
+The measurement was seen to fail on a bad input on the timed SS netlist: with
+``+cut_handshake`` the testbench forces the D input of the fclk leg's enable
+flip-flop to the synchronized rate select alone, so that the fclk leg opens
+without waiting for the dpll leg to close. With seed 3 the switch to low rate
+then gave a dclk low phase of 400 ps at the mux output and 376 to 384 ps at
+the quarter flip-flops, against 470 and 446 to 454 ps without the force.
+
+Not run after these changes: the zero-delay Verilator run of the netlist
+(``make switching-netlist-zero-delay``). The RTL run passed again (100
+switches, 83 s).
+
 Four-state check
 ----------------
 

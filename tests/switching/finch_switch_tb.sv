@@ -29,13 +29,13 @@ module finch_switch_tb;
   localparam int PCLK_LOW_RATE_PS = 3366;
   localparam int TEST_PERIOD_PS = 10000;
   localparam int SHORTEST_PHASE_PS = 500;
-  localparam int MAX_ERRORS = 20;
 
   int switches = 100;
   int run_seed = 1;
   int seed;
   string case_directory = "tests/cases";
   int errors = 0;
+  int max_errors = 20;
 
   // Clocks
   logic fclk = 1'b0;
@@ -111,14 +111,18 @@ module finch_switch_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("SWITCH FAIL %t: %s", $realtime, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors <= 200) begin
+      $display("SWITCH FAIL %t: %s", $realtime, message);
+    end
+    if (errors >= max_errors) begin
+      summary();
       $fatal(1, "SWITCH FAIL %0d errors, run stopped", errors);
     end
   endfunction
 
   function automatic void note(string message);
     $display("%t: %s", $realtime, message);
+    $fflush();
   endfunction
 
   // Seeded so that a run repeats exactly
@@ -187,62 +191,212 @@ module finch_switch_tb;
     end
   end
 
-  // dclk phases
+  // Clock phases
   // dclk is the one internal net this testbench reads. It is taken by hierarchical reference because no port of
   // finch_dec shows the generated clock, and it is kept out of the top-level testbench, which checks only ports.
   // A netlist keeps the name of the mux's output gate but not of its net, so there the gate's output pin is read.
-`ifdef NETLIST
-  wire dclk_probe = dut.\u_clock_mux.u_dclk_or .Y;
+  // The timed run also reads a flip-flop clock pin in each quarter of the core and the two legs of the mux, from
+  // a list made for the netlist that it simulates.
+`ifdef TIMED
+  `include "switch_probes.svh"
+`elsif NETLIST
+  localparam int PROBES = 1;
+  wire [PROBES-1:0] probe_clock = dut.\u_clock_mux.u_dclk_or .Y;
+  function automatic string probe_name(int index);
+    return "dclk u_clock_mux.u_dclk_or/Y";
+  endfunction
+  function automatic bit probe_checked(int index);
+    return 1'b1;
+  endfunction
 `else
-  wire dclk_probe = dut.dclk;
+  localparam int PROBES = 1;
+  wire [PROBES-1:0] probe_clock = dut.dclk;
+  function automatic string probe_name(int index);
+    return "dclk";
+  endfunction
+  function automatic bit probe_checked(int index);
+    return 1'b1;
+  endfunction
 `endif
 
   bit dclk_watch = 1'b0;
-  bit dclk_seen = 1'b0;
-  logic dclk_last = 1'b0;
-  realtime dclk_last_time = 0.0;
-  longint dclk_phases = 0;
-  int shortest_high_ps = 1 << 30;
-  int shortest_low_ps = 1 << 30;
   string dclk_source = "none";
   bit in_transition = 1'b0;
-  int shortest_transition_ps = 1 << 30;
+  bit in_reset = 1'b0;
+  logic probe_last [PROBES];
+  realtime probe_last_time [PROBES];
+  bit probe_seen [PROBES];
+  longint probe_phases [PROBES];
+  int probe_shortest_high [PROBES];
+  int probe_shortest_low [PROBES];
+  int probe_shortest_transition [PROBES];
+  int probe_unknown [PROBES];
 
-  always @(dclk_probe) begin
+  initial begin
+    for (int index = 0; index < PROBES; index++) begin
+      probe_last[index] = 1'bx;
+      probe_last_time[index] = 0.0;
+      probe_seen[index] = 1'b0;
+      probe_phases[index] = 0;
+      probe_shortest_high[index] = 1 << 30;
+      probe_shortest_low[index] = 1 << 30;
+      probe_shortest_transition[index] = 1 << 30;
+      probe_unknown[index] = 0;
+    end
+  end
+
+  // Nets that carry dclk are held to the 500 ps limit. The legs' own phases are measured and reported.
+  function automatic void phase_seen(int index, logic value);
     int phase;
     string level;
     if (dclk_watch) begin
-      phase = $rtoi(($realtime - dclk_last_time) * 1000.0 + 0.5);
-      if (dclk_probe !== 1'b0 && dclk_probe !== 1'b1) begin
-        fail($sformatf("dclk is %b (source %s)", dclk_probe, dclk_source));
-      end else if (dclk_probe === dclk_last) begin
-        fail($sformatf("dclk glitch of zero width at %b (source %s)", dclk_last, dclk_source));
-        shortest_high_ps = 0;
-      end else if (dclk_seen) begin
-        dclk_phases++;
-        if (dclk_last === 1'b1 && phase < shortest_high_ps) begin
-          shortest_high_ps = phase;
+      phase = $rtoi(($realtime - probe_last_time[index]) * 1000.0 + 0.5);
+      if (value !== 1'b0 && value !== 1'b1) begin
+        // Only the first unknown value of each net is reported, and the rest are counted.
+        if (probe_unknown[index] == 0) begin
+          fail($sformatf("%s is %b (source %s)", probe_name(index), value, dclk_source));
         end
-        if (dclk_last === 1'b0 && phase < shortest_low_ps) begin
-          shortest_low_ps = phase;
+        probe_unknown[index]++;
+      end else if (probe_last[index] !== 1'b0 && probe_last[index] !== 1'b1) begin
+        // The first known value after the start, which has no phase before it
+      end else if (value === probe_last[index]) begin
+        fail($sformatf("%s glitch of zero width at %b (source %s)", probe_name(index), value, dclk_source));
+        probe_shortest_high[index] = 0;
+      end else if (probe_seen[index]) begin
+        probe_phases[index]++;
+        if (probe_last[index] === 1'b1 && phase < probe_shortest_high[index]) begin
+          probe_shortest_high[index] = phase;
         end
-        if (in_transition && phase < shortest_transition_ps) begin
-          shortest_transition_ps = phase;
+        if (probe_last[index] === 1'b0 && phase < probe_shortest_low[index]) begin
+          probe_shortest_low[index] = phase;
         end
-        if (phase < SHORTEST_PHASE_PS) begin
-          level = dclk_last === 1'b1 ? "high" : "low";
-          fail($sformatf("dclk %s phase of %0d ps ending here (source %s)", level, phase, dclk_source));
+        if (in_transition && phase < probe_shortest_transition[index]) begin
+          probe_shortest_transition[index] = phase;
+        end
+        if (probe_checked(index) && phase < SHORTEST_PHASE_PS) begin
+          level = probe_last[index] === 1'b1 ? "high" : "low";
+          fail($sformatf("%s %s phase of %0d ps ending here (source %s)", probe_name(index), level, phase,
+                         dclk_source));
         end
       end
-      dclk_seen = 1'b1;
+      probe_seen[index] = 1'b1;
     end
-    dclk_last = dclk_probe;
-    dclk_last_time = $realtime;
+    probe_last[index] = value;
+    probe_last_time[index] = $realtime;
+  endfunction
+
+  for (genvar index = 0; index < PROBES; index++) begin : g_probe
+    always @(probe_clock[index]) begin
+      phase_seen(index, probe_clock[index]);
+    end
   end
 
-  function automatic int shortest_phase_ps();
-    return shortest_high_ps < shortest_low_ps ? shortest_high_ps : shortest_low_ps;
+  function automatic int probe_shortest(int index);
+    return probe_shortest_high[index] < probe_shortest_low[index] ? probe_shortest_high[index] :
+           probe_shortest_low[index];
   endfunction
+
+  // Shortest phase over the nets that carry dclk
+  function automatic int shortest_phase_ps();
+    int shortest;
+    shortest = 1 << 30;
+    for (int index = 0; index < PROBES; index++) begin
+      if (probe_checked(index) && probe_shortest(index) < shortest) begin
+        shortest = probe_shortest(index);
+      end
+    end
+    return shortest;
+  endfunction
+
+  function automatic longint dclk_phases();
+    longint phases;
+    phases = 0;
+    for (int index = 0; index < PROBES; index++) begin
+      if (probe_checked(index)) begin
+        phases += probe_phases[index];
+      end
+    end
+    return phases;
+  endfunction
+
+`ifdef TIMED
+  // Leg gate enables
+  // Icarus runs no timing check, so the latch enables of the two leg gates are held to the setup and hold limits
+  // of the annotated corner here. Outside resets a miss fails. A reset clears the dpll leg asynchronously to
+  // dpll_clk, so misses there are only counted.
+  localparam int LEGS = 2;
+  wire [LEGS-1:0] leg_clock = {dut.u_clock_mux__u_dpll_gate.CLK, dut.u_clock_mux__u_fclk_gate.CLK};
+  wire [LEGS-1:0] leg_enable = {dut.u_clock_mux__u_dpll_gate.ENA, dut.u_clock_mux__u_fclk_gate.ENA};
+  real leg_setup_ps [LEGS];
+  real leg_hold_ps [LEGS];
+  realtime leg_rise_time [LEGS] = '{-1.0e6, -1.0e6};
+  realtime leg_change_time [LEGS] = '{-1.0e6, -1.0e6};
+  real leg_setup_margin [LEGS] = '{1.0e9, 1.0e9};
+  real leg_hold_margin [LEGS] = '{1.0e9, 1.0e9};
+  int leg_reset_misses [LEGS] = '{0, 0};
+
+  initial begin
+    real fclk_setup;
+    real fclk_hold;
+    real dpll_setup;
+    real dpll_hold;
+    if (!$value$plusargs("fclk_gate_setup=%f", fclk_setup) || !$value$plusargs("fclk_gate_hold=%f", fclk_hold)
+        || !$value$plusargs("dpll_gate_setup=%f", dpll_setup) || !$value$plusargs("dpll_gate_hold=%f", dpll_hold))
+    begin
+      $fatal(1, "SWITCH FAIL the leg gate limits (+fclk_gate_setup= and so on) are missing");
+    end
+    leg_setup_ps = '{fclk_setup, dpll_setup};
+    leg_hold_ps = '{fclk_hold, dpll_hold};
+  end
+
+  function automatic string leg_name(int index);
+    return index == 0 ? "u_clock_mux.u_fclk_gate" : "u_clock_mux.u_dpll_gate";
+  endfunction
+
+  function automatic void leg_margin(int index, string check, real margin);
+    if (check == "setup" && margin < leg_setup_margin[index]) begin
+      leg_setup_margin[index] = margin;
+    end
+    if (check == "hold" && margin < leg_hold_margin[index]) begin
+      leg_hold_margin[index] = margin;
+    end
+    if (margin < 0.0) begin
+      if (in_reset) begin
+        leg_reset_misses[index]++;
+      end else begin
+        fail($sformatf("%s ENA %s missed by %.1f ps (source %s)", leg_name(index), check, -margin, dclk_source));
+      end
+    end
+  endfunction
+
+  for (genvar index = 0; index < LEGS; index++) begin : g_leg
+    always @(posedge leg_clock[index]) begin
+      if (dclk_watch) begin
+        leg_margin(index, "setup", ($realtime - leg_change_time[index]) * 1000.0 - leg_setup_ps[index]);
+      end
+      leg_rise_time[index] = $realtime;
+    end
+
+    always @(leg_enable[index]) begin
+      if (dclk_watch) begin
+        leg_margin(index, "hold", ($realtime - leg_rise_time[index]) * 1000.0 - leg_hold_ps[index]);
+      end
+      leg_change_time[index] = $realtime;
+    end
+  end
+
+  // Bad input
+  // +cut_handshake opens the fclk leg as soon as the rate select is synchronized, without waiting for the dpll leg
+  // to close, to show that the measurement fails on a mux without its handshake.
+  wire cut_enable_next_n = ~dut.u_clock_mux__fclk_wanted;
+
+  initial begin
+    if ($test$plusargs("cut_handshake")) begin
+      $display("bad input: fclk leg enable forced to the synchronized rate select alone");
+      force dut.u_clock_mux__u_fclk_enable.D = cut_enable_next_n;
+    end
+  end
+`endif
 
   // AHB-Lite master, one transfer at a time, driven at the falling fclk edge
 
@@ -545,6 +699,7 @@ module finch_switch_tb;
     dclk_watch = 1'b1;
     dclk_source = "none (power-up, dpll_clk stopped)";
     in_transition = 1'b1;
+    in_reset = 1'b1;
     repeat (20) @(negedge fclk);
     pixel_checks = 1'b1;
     dclk_rst_n = 1'b1;
@@ -555,6 +710,7 @@ module finch_switch_tb;
     dclk_source = "fclk";
     configure(1'b1);
     in_transition = 1'b0;
+    in_reset = 1'b0;
     frame = take_frame();
     stream_queue(frame, 0.0);
     decode_and_check(frame);
@@ -610,6 +766,7 @@ module finch_switch_tb;
     stream_abandon();
     dclk_source = "dpll_clk, AHB reset";
     in_transition = 1'b1;
+    in_reset = 1'b1;
     ahb_hresetn = 1'b0;
     @(posedge fclk);
     dpll_level = dpll_clk;
@@ -618,6 +775,7 @@ module finch_switch_tb;
     dclk_source = "AHB reset to fclk to dpll_clk";
     configure(1'b0);
     in_transition = 1'b0;
+    in_reset = 1'b0;
     dclk_source = "dpll_clk";
     frame = take_frame();
     stream_queue(frame, 0.0);
@@ -636,6 +794,7 @@ module finch_switch_tb;
     stream_abandon();
     dclk_source = "dpll_clk, system reset";
     in_transition = 1'b1;
+    in_reset = 1'b1;
     ahb_hresetn = 1'b0;
     dclk_rst_n = 1'b0;
     pclk_rst_n = 1'b0;
@@ -650,12 +809,43 @@ module finch_switch_tb;
     low_rate = 1'b1;
     configure(1'b1);
     in_transition = 1'b0;
+    in_reset = 1'b0;
     frame = take_frame();
     stream_queue(frame, 0.0);
     decode_and_check(frame);
     system_resets++;
     note($sformatf("system reset in high rate with the PLL stopped: case frame %0d %s in low rate", frame, frame_result));
   endtask
+
+  // Summary, also written when a run stops at its error limit
+  int switches_done = 0;
+
+  function automatic string phase_text(int phase);
+    if (phase == 1 << 30) begin
+      return "none";
+    end
+    return $sformatf("%0d", phase);
+  endfunction
+
+  function automatic void summary();
+    $display("SWITCH SUMMARY switches %0d shortest_phase_ps %0d frames_checked %0d frames_displayed %0d mismatches %0d errors %0d seed %0d",
+             switches_done, shortest_phase_ps(), frames_checked, frames_displayed, line_errors, errors, run_seed);
+    for (int index = 0; index < PROBES; index++) begin
+      $display("SWITCH PHASES %s high %s low %s switching %s phases %0d unknown %0d %s", probe_name(index),
+               phase_text(probe_shortest_high[index]), phase_text(probe_shortest_low[index]),
+               phase_text(probe_shortest_transition[index]), probe_phases[index], probe_unknown[index],
+               probe_checked(index) ? "checked" : "reported");
+    end
+`ifdef TIMED
+    for (int index = 0; index < LEGS; index++) begin
+      $display("SWITCH GATE %s ENA setup margin %.1f ps hold margin %.1f ps (limits %.1f and %.1f ps), %0d misses in resets",
+               leg_name(index), leg_setup_margin[index], leg_hold_margin[index], leg_setup_ps[index],
+               leg_hold_ps[index], leg_reset_misses[index]);
+    end
+`endif
+    $display("  %0d switches with the stream still sending the next frame; %0d AHB resets and %0d system resets in high rate",
+             switches_in_traffic, ahb_resets, system_resets);
+  endfunction
 
   // Run
 
@@ -666,7 +856,6 @@ module finch_switch_tb;
 
   initial begin : main
     int frame;
-    int switches_done;
     bit ahb_reset_due;
     bit system_reset_due;
     string rate;
@@ -674,6 +863,7 @@ module finch_switch_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     seed = run_seed;
     void'($value$plusargs("cases=%s", path));
     if (path != "") begin
@@ -696,6 +886,10 @@ module finch_switch_tb;
       rate = low_rate ? "low" : "high";
       note($sformatf("switch %0d to %s rate, dpll_clk %0d ps after fclk: case frame %0d %s", i, rate,
                      dpll_phase_ps, frame, frame_result));
+`ifdef TIMED
+      summary();
+      $fflush();
+`endif
 
       // Resets in high rate, a few times over the run
       if (i % 20 == 10) begin
@@ -713,17 +907,12 @@ module finch_switch_tb;
       end
     end
 
-    $display("SWITCH SUMMARY switches %0d shortest_phase_ps %0d frames_checked %0d seed %0d", switches_done,
-             shortest_phase_ps(), frames_checked, run_seed);
-    $display("  shortest high %0d ps, low %0d ps, %0d ps within switches and resets; %0d dclk phases measured",
-             shortest_high_ps, shortest_low_ps, shortest_transition_ps, dclk_phases);
-    $display("  %0d switches with the stream still sending the next frame; %0d AHB resets and %0d system resets in high rate",
-             switches_in_traffic, ahb_resets, system_resets);
+    summary();
     if (switches_done != switches || frames_checked != frames_displayed) begin
       fail($sformatf("%0d of %0d switches, %0d of %0d frames clean", switches_done, switches, frames_checked,
                      frames_displayed));
     end
-    if (dclk_phases == 0) begin
+    if (dclk_phases() == 0) begin
       fail("no dclk phase was measured");
     end
     if (errors != 0) begin

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Live clock-switching simulation, on the RTL (Icarus) or on a netlist (NETLIST=..., Verilator)
+# Live clock-switching simulation: RTL (Icarus), netlist at zero delay (NETLIST=..., Verilator), or netlist with the
+# routed database's delays at one corner (NETLIST=... CORNER=slow|fast, Icarus)
 set -eu
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
@@ -8,7 +9,12 @@ build=${BUILD:-$repo/build/tests/switching}
 seed=${SEED:-1}
 switches=${SWITCHES:-100}
 netlist=${NETLIST:-}
+corner=${CORNER:-}
 mkdir -p "$build"
+
+if [ -n "$corner" ]; then
+  exec "$repo/tests/switching/timed.sh"
+fi
 
 if [ -z "$netlist" ]; then
   # Kit cell wrappers
