@@ -81,19 +81,39 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl
 export PLACE_DENSITY ?= 0.62
 
 # Clock tree
-# cts_prepare.tcl sets the clock wire model, splits the clock gates and takes the macro clock pins off; cts_finish.tcl
-# gives each macro its clock buffer, reads the constraints again and repairs setup and hold.
-# Without -no_insertion_delay the tree builder puts the clock gates on a tree of their own and delays the free
-# registers to match it, which cost about 100 ps of insertion in the trial tree.
+# cts_prepare.tcl builds the tree's top and bottom itself: a leaf cell (clock gate copy, leaf buffer or macro buffer)
+# for every group of registers, taps over groups of leaf cells, and a spine of stops from a root buffer beside each
+# mux to the taps. The tree builder then builds only the nets below the taps, which the script adds to CTS_ARGS with
+# -clk_nets. cts_finish.tcl sizes the leaf cells, lines up the taps with delay cells, reads the constraints again,
+# holds the clock nets out of repair and repairs setup and hold. -repair_clock_nets is left out: no net of this tree
+# is long, and in full2 it buffered a 140 um leaf net with a signal buffer (wire10654).
+# A leaf group spans at most CTS_LEAF_DIAMETER in width plus height, which keeps 16 clock pins under 60 ps of slew.
 export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
-export CTS_GATE_FANOUT ?= 16
+export CTS_LEAF_BUFFER = BUFx4f_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
-export CTS_TEST_DELAY_CELL = HB4xp67_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+export CTS_LEAF_FANOUT ?= 16
+export CTS_LEAF_DIAMETER ?= 30
+export CTS_TAP_SIZE ?= 80
+export CTS_TAP_DIAMETER ?= 90
+export CTS_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_TAP_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_COLUMN_WIDTH ?= 60
+export CTS_REPEAT_DISTANCE ?= 140
+export CTS_MAX_SLEW ?= 60
+# Drive ladders for sizing the leaf cells to one arrival under each tap
+export CTS_LEAF_LADDERS = {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL} \
+  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# Tap delay cells with their delay at SS in ps, as first measured; the balancing refines the figures as it goes.
+export CTS_BALANCE_CELLS = BUFx2_ASAP7_75t_SL 15 HB1xp67_ASAP7_75t_SL 25 HB2xp67_ASAP7_75t_SL 32 \
+  HB3xp67_ASAP7_75t_SL 52 HB4xp67_ASAP7_75t_SL 64
+export CTS_BALANCE_TOLERANCE ?= 4
+export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -obstruction_aware \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 80
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 16 -sink_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN ?= 10
 

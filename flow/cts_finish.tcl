@@ -1,125 +1,30 @@
-# Macro clock buffers, propagated constraints, and repair after the tree
+# Tree balancing, propagated constraints, and repair after the tree
 
 set block [ord::get_db_block]
 
-# Macro clock buffers
-# Each macro gets one buffer beside its clock pins, fed from the net that drives the nearest register leaf of its own
-# tree. The buffer then stands at the level of the leaf buffers, so the macro is clocked with its registers. A leaf
-# counts only if it drives flops or clock gates alone (besides the builder's dummy loads) and buffers lead from it up
-# to the macro's own clock net, so no macro lands behind a clock gate.
-proc tree_root {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-proc is_leaf {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set output [$inst findITerm Y]
-  if {[$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK"} {
-    return 0
-  }
-  set loads 0
-  foreach load [[$output getNet] getITerms] {
-    if {![$load isInputSignal] || [string match clkload* [[$load getInst] getName]]} {
-      continue
-    }
-    if {![regexp {^(DFF|SDF|ICG)} [[[$load getInst] getMaster] getName]]} {
-      return 0
-    }
-    incr loads
-  }
-  return [expr {$loads > 0}]
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[is_leaf $inst]} {
-    lassign [[$inst findITerm Y] getAvgXY] found x y
-    lappend leaves [list $inst $x $y [tree_root [[$inst findITerm A] getNet]]]
-  }
-}
-
-global macro_clock_pins
-set pins_by_macro [dict create]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm root_net
-  dict lappend pins_by_macro [[$iterm getInst] getName] $entry
-}
-
-set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-set index 0
-dict for {macro_name entries} $pins_by_macro {
-  lassign [lindex $entries 0] iterm root_net
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf inst leaf_x leaf_y leaf_root
-    if {$leaf_root != $root_net} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
-    }
-  }
-  if {$best == ""} {
-    utl::error FLW 910 "No register leaf of [$root_net getName] found for $macro_name."
-  }
-
-  # Beside the pin edge, outside the macro
-  set macro_box [[$iterm getInst] getBBox]
-  set offset 2000
-  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set buffer_x [expr {[$macro_box xMin] - $offset - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $offset}]
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
-  $buffer setSourceType TIMING
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
-  }
-  utl::report [format "Macro clock: %s on %s, beside leaf %s at %.1f um" $macro_name [$net getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
-  incr index
-}
-
 # Propagated constraints
 # With the tree built, the flow constraints add the test clock on the dclk tree and tie the port budgets to the
-# registers' mean clock arrival, so they are read again before timing repair.
+# registers' mean clock arrival, so they are read again before balancing and timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)
 estimate_parasitics -placement
 
+source [file dirname [info script]]/clock_balance.tcl
+
 # Test clock legs
-# In scan all three trees are one test_clk domain, but the dclk tree is about 250 ps slower than the fclk and pclk
-# trees, so hold repair would pad thousands of capture paths between them. Delay cells on the test_clk input of each
-# test mux bring its tree to the dclk tree's mean latency at SS. Functional clocks never pass these inputs.
-# A mux output carries more than the test clock (the functional clock, and test_mode's arrival as data at a test
-# mux), so a tree's test latency is taken as the test input's arrival, plus the mux arc, plus the tree's mean latency
-# below the mux output. This runs after the constraints are read again, since OpenSTA keeps dclk and dclk_test apart
-# only if nothing was timed before that second reading.
+# In scan all three trees are one test_clk domain. They start at different spots and any difference of their
+# latencies would make hold repair pad thousands of capture paths between them, so delay cells on the test_clk input
+# of each test mux bring the middle of its tree's span to the dclk tree's at SS. Functional clocks never pass these
+# inputs. A mux output carries more than the test clock (the functional clock, and test_mode's arrival as data at a
+# test mux), so a tree's test latency is taken as the test input's arrival, plus the mux arc, plus the middle of the
+# tree's span below the mux output. This runs after the constraints are read again, since OpenSTA keeps dclk and
+# dclk_test apart only if nothing was timed before that second reading.
 proc walk_root {iterm} {
   set net [$iterm getNet]
   while {[$net getFirstOutput] != "NULL"} {
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[string match ICG* $master] && ![string match u_clock_mux.* [$inst getName]]} {
       set net [[$inst findITerm CLK] getNet]
@@ -142,8 +47,9 @@ proc arc_delay {from to} {
   return $delay
 }
 
-proc mean_arrival_by_root {} {
-  set sums [dict create]
+# Middle of each tree's span of register arrivals, which lines trees up for the least skew between them
+proc middle_arrival_by_root {} {
+  set spans [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       continue
@@ -152,27 +58,27 @@ proc mean_arrival_by_root {} {
     if {abs($arrival) > 1e6} {
       continue
     }
-    dict update sums [walk_root [$inst findITerm CLK]] entry {
-      lassign [expr {[info exists entry] ? $entry : {0 0}}] sum count
-      set entry [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+    dict update spans [walk_root [$inst findITerm CLK]] entry {
+      lassign [expr {[info exists entry] ? $entry : {1e9 -1e9}}] low high
+      set entry [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
     }
   }
-  set means [dict create]
-  dict for {root entry} $sums {
-    dict set means $root [expr {[lindex $entry 0] / [lindex $entry 1]}]
+  set middles [dict create]
+  dict for {root entry} $spans {
+    dict set middles $root [expr {([lindex $entry 0] + [lindex $entry 1]) / 2.0}]
   }
-  return $means
+  return $middles
 }
 
 # fclk leg flip-flops of the dclk mux
 # The nine fclk flip-flops of the dclk mux hang on the fclk port's own net, beside the fclk leg's clock gate, so they
 # are clocked about 170 ps ahead of the fclk tree's registers, which they exchange data with and which read the same
-# AHB ports (route-1: 104 ps against a mean of 271 ps at SS). Delay cells on their clock bring them to within 30 ps
-# below the fclk tree's mean latency. The leg's clock gate stays on the port net, so dclk gains no insertion; the
-# enable then reaches the gate later in the high phase, well ahead of the gate's next low phase. While the tree's
-# latency is read, the fclk test mux is held in its functional leg on its own select inputs, so that neither test_clk
-# nor test_mode's arrival as data reaches the tree; test_mode itself stays free, so the dclk mux's test leg and its
-# generated clock are untouched.
+# AHB ports (route-1: 104 ps against a mean of 271 ps at SS). Delay cells on their clock bring them as close to the
+# middle of the fclk tree's span as whole cells allow. The leg's clock gate stays on the port net, so dclk gains no
+# insertion; the enable then reaches the gate later in the high phase, well ahead of the gate's next low phase. While
+# the tree's latency is read, the fclk test mux is held in its functional leg on its own select inputs, so that
+# neither test_clk nor test_mode's arrival as data reaches the tree; test_mode itself stays free, so the dclk mux's
+# test leg and its generated clock are untouched.
 proc root_net {net} {
   while 1 {
     set driver [$net getFirstOutput]
@@ -191,8 +97,8 @@ foreach inst [$block getInsts] {
     lappend fclk_mux_pins [$inst getName]/A2 [$inst getName]/B2
   }
 }
-set fclk_sum 0.0
-set fclk_count 0
+set fclk_low 1e9
+set fclk_high -1e9
 set leg_flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -204,14 +110,14 @@ foreach inst [$block getInsts] {
       lappend leg_flops $inst
     }
   } elseif {[string match *u_fclk_test_mux.* [walk_root $clock_iterm]]} {
-    set fclk_sum [expr {$fclk_sum + [arrival [$inst getName]/CLK]}]
-    incr fclk_count
+    set fclk_low [expr {min($fclk_low, [arrival [$inst getName]/CLK])}]
+    set fclk_high [expr {max($fclk_high, [arrival [$inst getName]/CLK])}]
   }
 }
-if {$fclk_count == 0 || [llength $leg_flops] == 0} {
-  utl::error FLW 911 "fclk tree ($fclk_count registers) or dclk mux leg flip-flops ([llength $leg_flops]) not found."
+if {$fclk_high < $fclk_low || [llength $leg_flops] == 0} {
+  utl::error FLW 911 "fclk tree or dclk mux leg flip-flops ([llength $leg_flops]) not found."
 }
-set fclk_mean [expr {$fclk_sum / $fclk_count}]
+set fclk_mean [expr {($fclk_low + $fclk_high) / 2.0}]
 
 proc leg_latency {flops} {
   set latest 0.0
@@ -230,32 +136,33 @@ foreach inst $leg_flops {
 }
 set leg_x [expr {$sum_x / [llength $leg_flops]}]
 set leg_y [expr {$sum_y / [llength $leg_flops]}]
-set leg_start [leg_latency $leg_flops]
-set leg_cells 0
-while {[leg_latency $leg_flops] < $fclk_mean - 30.0 && $leg_cells < 20} {
-  set net [[[lindex $leg_flops 0] findITerm CLK] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TEST_DELAY_CELL)] "fclk_leg_delay_$leg_cells"]
-  $delay setLocation $leg_x $leg_y
-  $delay setPlacementStatus PLACED
-  set delayed_net [odb::dbNet_create $block "fclk_leg_delayed_$leg_cells"]
-  $delayed_net setSigType CLOCK
-  [$delay findITerm A] connect $net
-  [$delay findITerm Y] connect $delayed_net
-  foreach inst $leg_flops {
-    set clock_iterm [$inst findITerm CLK]
-    $clock_iterm disconnect
-    $clock_iterm connect $delayed_net
-  }
-  estimate_parasitics -placement
-  incr leg_cells
+
+# The delay cells are slow to switch, so a leaf buffer beside the flip-flops drives them, with the cells in front.
+set leg_net [[[lindex $leg_flops 0] findITerm CLK] getNet]
+set leg_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] fclk_leg_buffer]
+set leg_buffer_net [odb::dbNet_create $block fclk_leg_buffer_net]
+$leg_buffer_net setSigType CLOCK
+[$leg_buffer findITerm A] connect $leg_net
+[$leg_buffer findITerm Y] connect $leg_buffer_net
+foreach inst $leg_flops {
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $leg_buffer_net
 }
-utl::report [format "fclk leg: %d flip-flops from %.0f ps to %.0f ps against the fclk tree's mean of %.0f ps, %d delay cells" \
+$leg_buffer setLocation $leg_x $leg_y
+$leg_buffer setPlacementStatus PLACED
+estimate_parasitics -placement
+set leg_start [leg_latency $leg_flops]
+set ::clock_leg_flops $leg_flops
+set ::clock_fclk_mean $fclk_mean
+set leg_cells [clock_fill [$leg_buffer findITerm A] {expr {$::clock_fclk_mean - [leg_latency $::clock_leg_flops]}} \
+  $cell_delay $tolerance fclk_leg_delay]
+utl::report [format "fclk leg: %d flip-flops from %.0f ps to %.0f ps, middle of the fclk tree %.0f ps, %d delay cells" \
   [llength $leg_flops] $leg_start [leg_latency $leg_flops] $fclk_mean $leg_cells]
 foreach pin $fclk_mux_pins {
   unset_case_analysis [get_pins $pin]
 }
 
-set means [mean_arrival_by_root]
+set means [middle_arrival_by_root]
 set test_inputs [dict create u_clock_mux.u_dclk_or C]
 dict for {root mean} $means {
   if {[string match *test_mux.u_select $root]} {
@@ -268,37 +175,33 @@ dict for {root pin} $test_inputs {
     - [arrival $root/Y]}]
 }
 set target [dict get $test_latency u_clock_mux.u_dclk_or]
-set delay_master [[ord::get_db] findMaster $::env(CTS_TEST_DELAY_CELL)]
-set delay_index 0
 dict for {root pin} $test_inputs {
   if {$root == "u_clock_mux.u_dclk_or"} {
     continue
   }
   set test_input [[$block findInst $root] findITerm B1]
-  set wanted [expr {[arrival $root/B1] + $target - [dict get $test_latency $root]}]
-  lassign [$test_input getAvgXY] found x y
-  set cells 0
-  while 1 {
-    if {[arrival $root/B1] >= $wanted - 30.0 || $cells == 20} {
-      break
-    }
-    set net [$test_input getNet]
-    set delay [odb::dbInst_create $block $delay_master "test_clock_delay_$delay_index"]
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    # Verilog allows no net of an instance's name in one module, so the net is named apart.
-    set delayed_net [odb::dbNet_create $block "test_clock_delayed_$delay_index"]
-    $test_input disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delayed_net
-    $test_input connect $delayed_net
-    estimate_parasitics -placement
-    incr delay_index
-    incr cells
-  }
+  set ::clock_test_wanted [expr {[arrival $root/B1] + $target - [dict get $test_latency $root]}]
+  set ::clock_test_pin $root/B1
+  set cells [clock_fill $test_input {expr {$::clock_test_wanted - [arrival $::clock_test_pin]}} $cell_delay $tolerance \
+    "test_clock_delay_[lindex [split $root .] 0]"]
   utl::report [format "Test clock: %s tree %.0f ps against %.0f ps, %d delay cells" $root \
     [dict get $test_latency $root] $target $cells]
 }
+
+# Scan chains by clock leaf, before the hold repair
+source [file dirname [info script]]/scan_restitch.tcl
+estimate_parasitics -placement
+
+# Clock nets out of repair
+# Left open, the repairs after the tree buffer long clock nets like signal nets (wire10654 in full2).
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK"} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::report "Clock nets held from repair: $held"
 
 # Timing repair
 # The kit's hold buffers (HB*xp67) are on the platform's dont-use list, which bars every xp cell. The macro inputs
