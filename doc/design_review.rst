@@ -6,7 +6,9 @@ started. Each row below is a fault shown with a concrete case, the fix now in
 the specification, and the bench run or flow run that covers it. Rows 16 to 20
 come from a second review of the plan. Their tests were also run on copies of
 the design with each fault put back, and row 16 notes that its test did not
-fail there.
+fail there. Rows 21 to 27 come from the first full run and its sign-off run,
+and rows 28 to 32 from a review of the changed floorplan and clock sections by
+a reviewer given only the statement of work and those sections.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -220,3 +222,88 @@ fail there.
        gate, an even number of inverting stages in the tree) is needed to
        hold both phases at 500 ps; the miss is listed.
      - ``make switching-netlist`` (SDF at SS and FF, full2)
+   * - 24
+     - full2's clock trees miss every target but pclk's: dclk 471 ps of
+       insertion and 237 ps of skew, test_clk 570 and 248 ps. The mux stood
+       47 um west of the sinks' middle, the tree builder's east branch points
+       were pushed out of the line-buffer columns, gated registers sat a gate
+       behind free ones, and signal repair buffered clock nets.
+     - serious
+     - The mux at the middle of the sinks, a port buffer at each clock pin,
+       leaf cells of at most 16 pins within 30 um for every register, gate and
+       macro, taps on a spine from a root beside the mux, the tree builder
+       only below the taps, delay cells that line up the taps, and clock nets
+       held out of repair. dclk is 366 to 383 ps and 87 to 91 ps at global
+       route, still over.
+     - runs record 10 (trials t0 to t9, f1, f1g); ``make flow-check-clocks``
+   * - 25
+     - full2 placed about 15,000 hold cells against the plan's 4,000. Nearly
+       all serve register paths (60% QN to SI in chains, 32% functional D),
+       and every one of those endpoints would pass with no skew.
+     - serious
+     - The tree of row 24 (hold cells at the clock-tree stage from 9,106 to
+       4,045), and scan chains reordered by clock leaf after the tree (leaf
+       changes along the chains from 11,830 to 1,874 on full2).
+     - runs records 08 and 10; hold at FF in sign-off
+   * - 26
+     - 85 setup misses at SS in high (-56.9 ps) and 70 slew misses in full2.
+       79 are lane parse-loop paths that global route read at +2.8 ps, and
+       six pass weak hold cells from the clock-tree stage that drive the rest
+       of a long net at 382 ps of slew. The global-route hold repair also
+       runs after its slew repair.
+     - serious
+     - Slew, setup and hold repaired again after the global-route hold repair
+       (``grt_finish.tcl``), fewer hold cells through the tree of row 24, and
+       the timing ECO of row 27.
+     - runs records 08 and 09; full3's sign-off run
+   * - 27
+     - The ECO stage's repair rerouted the whole design (eco-3), so full2's
+       misses had no ECO.
+     - serious
+     - The ECO repairs on the extracted database and routes only the changed
+       nets (386 of 89,635 on full2: setup +10.6 ps, hold +10.0 ps, no slew
+       miss on global routes). The router's first pass needs more memory than
+       a trial had, so repair stays off by default.
+     - runs record 09
+   * - 28
+     - The changed insertion budget does not close: the port net from the
+       south edge to the mux at half the core height is at least 91 um and
+       costs 59 ps against 30, the stages add to 366 ps against 350, and the
+       fclk leg in low and test_clk in shift have no budget of their own.
+     - serious
+     - Open. The mux and root move to the clock ports, or the dpll leg's
+       flip-flops get their own branch and one buffered trunk drives the
+       spine on M7; the budget names every leg.
+     - runs record 10 (f1: 366 ps); next clock-tree trial
+   * - 29
+     - The mux stands 10 um west of column c0, so the east reach (197 to
+       230 um) exceeds the west (143 to 177 um), and the east side crosses
+       133 um of macros where no stop can stand. Every west tap then pays
+       the difference again in delay cells.
+     - serious
+     - Open. The spine's branch point at the delay-weighted middle, in or
+       beside channel A.
+     - next clock-tree trial
+   * - 30
+     - A 30 ps macro clock lead, 35 ps of derate and 30 ps of register spread
+       give 95 ps of skew against 80.
+     - serious
+     - Macros hang on leaf cells with no lead, and their hold is closed with
+       delay cells (the plan's text is corrected).
+     - ``make flow-check-clocks`` with macro pins counted
+   * - 31
+     - Chained spine stops give regions different numbers of cells, which are
+       matched with delay cells. Delay cells and buffered wire scale
+       differently from SS to FF, so the match does not hold at FF, where
+       hold is checked.
+     - minor
+     - Open. A symmetric spine with equal depth to every region.
+     - hold at FF in sign-off
+   * - 32
+     - The plan's derate share of skew (14%, 50 ps) and the placed count
+       (87,000 with 15,000 hold cells leaving 377 other cells) did not add
+       up.
+     - minor
+     - Corrected: 10% of the underated insertion (35 ps at 366 ps), and the
+       placed count broken down from full2's database.
+     - review of the plan's figures

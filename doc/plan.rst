@@ -14,8 +14,10 @@ The block is implemented flat in ASAP7 as one level, ``finch_dec``, with about
 87,000 placed instances, twelve SRAM macros and one dclk tree that runs at
 1.0 GHz from the display PLL or at 500 MHz from fclk. The first estimate was
 50,000 instances. The first synthesis gave 71,623 cells with eight lanes, the
-count that the 2,000-pixel throughput goal sets, and scan, repair, hold cells
-and the clock trees take that to about 87,000 placed (run full2). The cell
+count that the 2,000-pixel throughput goal sets. full2 synthesized to 70,708
+cells, and its final database holds 87,379 instances without fill, 15,246 of
+them hold cells and the rest mostly clock-tree cells and repair buffers. The
+clock tree of runs record 10 brings the hold cells to about 10,300. The cell
 ceiling stays at 100,000.
 
 Data flow
@@ -741,15 +743,58 @@ typical-only view) and need 50 ps of setup and 50 ps of hold at every corner.
 The parse loop and the macro read paths are the paths to watch.
 
 Insertion delay is at most 350 ps for each clock, measured for dclk from the
-source port through the mux: 30 ps from port to mux, 50 ps through the mux and
-260 ps of tree, with SLVT clock buffers and mux cells. The mux is the
-root of the dclk tree, so it stands at the middle of the tree's sinks, which
-reach from the lanes at the west edge to the output FIFO at the east edge. That
-middle falls inside line-buffer column c0, so the mux stands 10 um west of the
-column at half the core height, and the clock ports sit on the south edge below
-it. At the centroid of the flip-flops (x of about 140 um, among the pipes) the
-east-most sinks were 230 um away against 138 um for the west edge, and the east
-half of the tree arrived 100 to 150 ps late (run full2). Skew is at most 80 ps in
-each domain with the macro clock pins counted. Macros are clocked at most 30 ps
-ahead of their registers at SS, and the rest of their 50 ps hold is closed with
-delay cells on the macro inputs, about 4,000 in all.
+source port through the mux. We split it into 30 ps from port to mux, 50 ps
+through the mux and 260 ps of tree. The tree has up to eight cells in series below the mux. Every
+register and macro clock pin hangs on one leaf cell (a clock gate copy, a leaf
+buffer or a macro buffer) that drives at most 16 pins within 30 um, so gated,
+free and macro sinks sit at the same depth. Leaf cells are grouped into taps
+of at most 80 within one region between the line-buffer columns, and the tree
+builder builds the level between each tap and its leaf cells. The taps hang on
+stops along a spine at the mux's height, one stop for each region and 60 um
+column, chained outward from a root buffer beside the mux. Delay cells in front
+of the taps then line up each tree's latest registers.
+
+The table gives the stages of dclk's slowest path at SS (run f1, placement
+estimate with clock wires on M5, late arrivals with the 5% derate). The path
+runs to channel B, below the line-buffer columns.
+
+.. table:: dclk stages at SS (ps)
+
+   ==========================================  ======  ========
+   Stage                                       Budget  Measured
+   ==========================================  ======  ========
+   port driver and port buffer to clock gate   30      59
+   clock gate and OR (mux)                     50      40
+   root buffer                                 \-      25
+   spine (two stops, 64 and 87 um)             \-      89
+   tap feed, tap balance cell and tap          \-      72
+   builder level                               \-      44
+   leaf cell (clock gate copy, 11 registers)   \-      37
+   tree in all                                 260     267
+   total (10 ps of the 350 held back)          340     366
+   ==========================================  ======  ========
+
+Skew is at most 80 ps in each domain with the macro clock pins counted. It is
+taken from the latest late arrival to the earliest early one, and the 5%
+derates alone part those by 10% of the underated insertion (35 ps at 366 ps
+late), so the tree's own spread has to stay under about 45 ps. In full2 skew, not the
+macros' hold, caused nearly all of the 15,000 hold cells (runs record 08), so
+the tree's spread is also what sets the hold cell count. Macros hang on leaf
+cells like their registers, with no clock lead, since a 30 ps lead on top of
+the derates and the tree's spread would take the skew past 80 ps. Their 50 ps
+hold is closed with delay cells on the macro inputs. The clock-tree stage of run f1
+placed 4,045 hold cells, and its global route 6,254 more. In shift mode all three trees form
+one test_clk domain. Each test mux stands at the middle of its tree, and delay
+cells on its test_clk input bring the middle of its tree's span to the dclk
+tree's.
+
+The mux is the root of the dclk tree, so it stands at the middle of the tree's
+sinks, which reach from the lanes at the west edge to the output FIFO at the
+east edge. That middle falls inside line-buffer column c0, so the mux stands
+10 um west of the column at half the core height, and the clock ports sit on
+the south edge below it. At the centroid of the flip-flops (x of about 140 um,
+among the pipes) the east-most sinks were 230 um away against 138 um for the
+west edge, and the east half of the tree arrived 100 to 150 ps late (run
+full2). The port-to-mux stage is still 29 ps over its budget, because the
+91 um port net is shared with the dpll leg's flip-flops, and the tree's total
+of 366 ps is 16 ps over the limit (run f1, runs record 10).

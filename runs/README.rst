@@ -11,7 +11,9 @@ The RTL is frozen as of commit 8171a49, and route-1 was built from it. Its
 outline at 52% utilization and an aspect of 2.01 is a die of 374.436 x 188.460
 um (``die_area_um2`` = 70,566.2) around a core of 370.116 x 184.140 um, which
 the sign-off configuration holds as a goal and the flow now holds as a fixed
-core. From there an RTL change needs a reason from a report, a review or a
+core. A review found that die under the outline's 2:1, so the core was
+reshaped at the same area to 373.140 x 182.520 um in a die of 377.460 x
+186.840 um (2.02:1, 70,525 um2), from place-3 on (record 08). From there an RTL change needs a reason from a report, a review or a
 failing test. The one change since is the AHB reset copy's input, held at 1 in
 test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
 (record 05); full1 and full2 were built from it.
@@ -157,6 +159,60 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0 (router); deck clean
      - 12,895 (87,379 cells)
      - `The first full run of make signoff from a clean checkout <07_full_run.rst>`_
+   * - place-3
+     - detailed placement on the 2.02:1 die, mux 10 um west of column c0
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 11,259 at global placement (50.99% with macros)
+     - `Outline at 2:1, the mux at the middle of the tree, and repair after hold repair <08_outline_and_global_route.rst>`_
+   * - grt-post
+     - full2's global-route database routed again, then the new repair after hold repair
+     - +2.8 after the hook
+     - 0
+     - -0.7 at FF after 1,028 more hold cells (a second route, not the stage's own)
+     - 0
+     - not reached
+     - -
+     - `Outline at 2:1, the mux at the middle of the tree, and repair after hold repair <08_outline_and_global_route.rst>`_
+   * - t3, f1
+     - clock-tree stage with the new structure on place-3 (t3 without repair, f1 with it)
+     - f1: +13.0 after repair
+     - 0
+     - f1: -3.3 on one endpoint after 4,045 hold cells
+     - not run
+     - not reached
+     - -
+     - `Clock-tree structure on the centred floorplan <10_clock_structure.rst>`_
+   * - f1s2
+     - f1 with the scan chains reordered by clock leaf before the repair
+     - +13.0 after repair
+     - 0
+     - +10.0 at FF after 1,900 hold cells (6,240 endpoints)
+     - not run
+     - not reached
+     - -
+     - `Clock-tree structure on the centred floorplan <10_clock_structure.rst>`_
+   * - f1g
+     - f1 through the flow's global-route stage
+     - +0.2 after repair
+     - 0
+     - +15.0 at FF after 6,254 hold cells
+     - 0 (12.24% of resources)
+     - not reached
+     - -
+     - `Clock-tree structure on the centred floorplan <10_clock_structure.rst>`_
+   * - eco t2 to t10
+     - ECO stage on full2's routed database: repair, legalization and changed nets (t2 to t7), the default pass-through (t10)
+     - +10.6 after repair, on global routes (t2 to t7)
+     - 0 after repair
+     - +10.0 at FF after repair
+     - -
+     - t2 to t9 stopped in detailed route above 15 GB; t10 0 violations
+     - -
+     - `Timing ECO on the routed database <09_timing_eco.rst>`_
 
 Other records:
 

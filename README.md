@@ -20,15 +20,18 @@ Drawn by `flow/layout_picture.py` from the routed DEF.*
 **The design is not signed off.** `make signoff` has run from a clean checkout
 to a routed database and GDS with its scan chains (run full2), and
 `signoff run` has run with every check in all three modes on that database
-(run final-full2, after the crossing entry for the chains' ends was corrected),
-ending `SIGNOFF OPEN` with 25 checks passed, among them equivalence, crossings,
-gate-level simulation of the bench, DRC, LVS, IR drop and power. What fails is listed in
-`signoff/pending` with its figure: the clock trees miss their insertion, skew,
-slew and dclk port-arrival targets, 85 paths into the line buffer's write-data
-registers miss setup in high by up to 57 ps, a few shift paths miss hold by up
-to 8 ps, 70 pins miss the slew limit, and the four-state check on the
-gate-level netlist fails in its start with dpll_clk stopped high, which the
-specification excludes.
+(run final-full2), ending `SIGNOFF OPEN` with 25 checks passed, among them
+equivalence, crossings, gate-level simulation of the bench, DRC, LVS, IR drop
+and power. What fails is listed in `signoff/pending` with its figure: the clock
+trees miss their insertion, skew, slew and dclk port-arrival targets, 85 paths
+miss setup in high by up to 57 ps, a few shift paths miss hold by up to 8 ps,
+70 pins miss the slew limit, the switching run with the routed delays finds
+dclk phases under 500 ps, and the four-state check on the gate-level netlist
+fails in its start with dpll_clk stopped high, which the specification
+excludes. Since full2 the die was reshaped to 2.02:1 and the dclk mux moved to
+the middle of its sinks (place-3), and the clock tree was rebuilt and judged at
+the clock-tree stage and global route (f1, f1g); none of this has reached a
+routed database with a sign-off run yet.
 
 ## Targets and results
 
@@ -48,8 +51,9 @@ typical-only timing views and is an estimate.
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um; full2's die (374.436 x 188.460 um, 1.987:1) fails the floorplan check | place-3, `make check-floorplan`; goal `die_area_um2` |
 | Utilization | 52% at RTL freeze | 53.71% routed (cells and taps 13,136 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | full2, `make check-floorplan` |
 | SLVT share | at most 25% of instances | 6.5% (6,220 of 95,642) | full2, `make check-vt` |
-| Insertion delay | at most 350 ps each clock | dclk 471 ps (506 ps in low), fclk 320 ps, pclk 266 ps, test_clk 570 ps | full2, `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | dclk 237 ps (241 ps in low), fclk 137 ps, pclk 76 ps, test_clk 248 ps | full2, `make flow-check-clocks` |
+| Insertion delay | at most 350 ps each clock | routed (old tree): dclk 471 ps (506 ps in low), fclk 320 ps, pclk 266 ps, test_clk 570 ps; new tree at global route: dclk 366 ps (383 ps in low), fclk 329 ps, pclk 296 ps, test_clk 388 ps | full2, f1g (`runs/10_clock_structure.rst`), `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | routed (old tree): dclk 237 ps (241 ps in low), fclk 137 ps, pclk 76 ps, test_clk 248 ps; new tree at global route: dclk 89 ps (91 ps in low), fclk 88 ps, pclk 49 ps, test_clk 95 ps | full2, f1g, `make flow-check-clocks` |
+| Hold cells | about 4,000 planned | 15,246 (9,106 at the clock-tree stage, 6,149 at global route); new tree 10,299 (4,045 and 6,254) | full2, f1g |
 | Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 584,735 um of wire, no M8 or M9 signal wire | full2, signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | full2, signoff `drc`, `lvs` |
 | Setup, SS | no negative slack | high -57 ps (85 endpoints into the line buffer's write-data registers), low +134 ps, shift +787 ps | full2, signoff `slack` |
@@ -58,13 +62,21 @@ typical-only timing views and is an estimate.
 | Static IR drop | 3% per rail | 1.53% (10.7 mV), fed at the 17 M9 straps of each rail | full2, signoff `ir` |
 | Power | no target | 108.4 mW at the workload, 82.5 mW of it in the macros' stated figures | full2, signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | full2, signoff `equiv`, `gatesim` |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | 100 switches, shortest phase 500 ps, 108 frames exact, on the RTL and on the routed netlist | full2, `make switching`, `make switching-netlist` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays: every high-rate low phase 446 to 454 ps at the flip-flops at SS (468 to 476 ps at FF), from duty-cycle distortion, not a switch; 34 of 100 switches in the 90-minute limit, 38 frames exact | full2, `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; synthesized and final netlist: none in three starts, `strm_ready` unknown with dpll_clk stopped high (outside the specification) | full2, `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | full2, `make scan-flush` |
 
-The hand-off views (GDS, LEF abstract, Liberty for high and low at SS and FF,
-scan netlist, SPEF, and the SDC of each mode) were built from full2 by
-`make handoff`, which wrote all 12 views; `doc/integration.rst` describes them.
+The hand-off views (GDS, LEF abstract, Liberty for high and low at SS and FF
+with their early companions, scan netlist, SPEF, the SDC of each mode and
+corner, and the switching result) are built by `make handoff` and checked by
+`make handoff-check`: the LEF in OpenROAD with the kit's technology LEF, the
+GDS in KLayout against the LEF, the netlist with SPEF and SDC in OpenSTA
+against the sign-off slacks, and each timing model in a test top against the
+block's own port timing. On full2's views the LEF, GDS and timing checks pass
+(all 12 worst slacks within 0.1 ps of final-full2), and the model check fails
+by up to 5.7 ps on the fclk ports against its 5 ps tolerance, because the
+model sees the 15.8 fF fclk port net as a lumped load. `doc/integration.rst`
+describes the views.
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
@@ -99,10 +111,11 @@ tool. `build/` may be a link to a cache folder.
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | the flow to the routed database and GDS under `build/flow` |
 | `make flow-eco` | the ECO stage on the routed database, with its final report and GDS, under `build/eco` (`ECO_REPAIR=1` also repairs timing) |
-| `make handoff` | the hand-off views under `build/handoff`: GDS, LEF, Liberty for each functional mode at SS and FF, netlist, SPEF, SDC for each mode |
+| `make handoff` | the hand-off views under `build/handoff`: GDS, LEF, Liberty for each functional mode at SS and FF with early companions, netlist, SPEF, SDC for each mode and corner, the switching result, and a manifest |
+| `make handoff-check` | each view read where integration reads it, and compared with the others and with the sign-off run |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` in every mode and every project check; fails at the end if anything failed |
 | `make flow-check-clocks` | insertion delay and skew of every clock on a routed database, in every mode |
-| `make switching`, `make switching-netlist` | the live clock-switching simulation on the RTL and on a gate-level netlist |
+| `make switching`, `make switching-netlist`, `make switching-netlist-zero-delay` | the live clock-switching simulation on the RTL, on the routed netlist with its SDF delays at SS and FF (Icarus), and on a netlist at zero delay (Verilator) |
 | `make four-state`, `make four-state-netlist` | the four-state reset check on the RTL and on a gate-level netlist |
 | `make scan-flush` | the scan shift simulation through every chain of a netlist |
 | `make check-vt`, `make check-floorplan` | the Vt mix, and the floorplan, macro, pin and scan rules, of a placed or routed database |
@@ -115,8 +128,8 @@ same figure to repeat one.
 
 The CI test command is `make ci`, which `.ci/run` calls. It regenerates the test
 cases and compares them with the committed ones, runs the model's self-test, runs
-`signoff run signoff/finch_dec.toml --only lock,design,bench,coverage,mutants`,
-runs the flow through global placement with its constraint, macro and supply
+`signoff run signoff/finch_dec.toml --only lock,design,bench,coverage,mutants`
+and, beside it, the flow through global placement with its constraint, macro and supply
 checks, runs `signoff run --early` on the placed database in every mode, and
 holds the placed design to the floorplan rules.
 
@@ -136,27 +149,27 @@ holds the placed design to the floorplan rules.
 
 Each layout item is also a row of `signoff/pending`, with its figure.
 
-- Clock trees: every clock but dpll_clk and pclk misses its insertion or skew
-  target (dclk 471 and 237 ps in high, test_clk 570 and 248 ps in shift,
-  fclk skew 137 ps), 103 clock pins exceed sign-off's 60 ps clock slew at TT
-  (worst 256.5 ps in the line buffer), and three dclk port registers sit up to
-  93 ps from the clock's mean arrival. The source path, the east side of the
-  dclk tree behind the line-buffer columns and the gate stage are the causes
-  (`runs/04_clock_tree_and_route.rst`, `runs/05_macro_pins_and_route.rst`,
-  `runs/07_full_run.rst`); they need a change of the tree's structure. The
-  fclk port skew, open before, now passes.
-- Setup in high at SS: 85 endpoints into the line buffer's write-data registers
-  miss by up to 57 ps, and 70 pins miss the 320 ps slew limit, on the same long
-  nets. Global route repairs slew before hold, and its hold cells (HB4xp67)
-  then drive these nets (`runs/07_full_run.rst`). The next run needs a slew
-  repair after the hold repair, or stronger hold cells on long nets.
-- Hold at FF: shift paths in the line buffer miss by up to 8.2 ps (6 endpoints
-  in high and low, 10 in shift), and the pclk chain's first scan input by
-  3.0 ps at SS in shift. Global route repairs hold with a 15 ps margin, and the
-  extracted wires take more than that on these endpoints.
-- The timing ECO stage's repair mode reroutes badly (`runs/05`), so the final
-  database is the flow's own with nets renamed, and the misses above have no
-  ECO yet.
+- Clock trees: the routed figures are still full2's old tree, which misses
+  every target but pclk's. The new structure (leaf cells for every register,
+  gate and macro, taps on a spine from a root beside the mux, the tree
+  builder only below the taps, `runs/10_clock_structure.rst`) reads dclk 366
+  ps and 89 ps at global route against 350 and 80, test_clk 388 and 95 ps,
+  fclk skew 88 ps. The port net to the mux (59 ps against 30), the mux's
+  position west of the sinks' middle and the chained spine are the causes
+  left (design review rows 28, 29 and 31). It has not yet been routed.
+- Setup at SS in high: full2 missed by 57 ps on 85 endpoints, 79 of them lane
+  parse-loop paths that global route read at +2.8 ps and 6 through weak hold
+  cells from the clock-tree stage (`runs/08_outline_and_global_route.rst`).
+  Global route now repairs slew, setup and hold again after its hold repair.
+- Hold at FF (-8.2 ps) and 70 slew misses in full2. Nearly all hold cells come
+  from skew (`runs/08`); the scan chains are now reordered by clock leaf once
+  the tree is built.
+- The timing ECO routes only the changed nets, but its router needs more
+  memory than a run had, so its repair is off (`runs/09_timing_eco.rst`).
+- Live switching with the routed delays fails the 500 ps phase limit by
+  duty-cycle distortion of the 1 GHz clock path (446 ps low phases at SS), and
+  100 switches take about 2.7 hours a corner, past the run's limit of 90
+  minutes (design review row 23).
 - The four-state check on the gate-level netlist fails in the start with
   dpll_clk stopped high: the dpll leg's clock-gate latch never opens, so dclk
   and then `strm_ready` are unknown. The specification requires the display
@@ -164,5 +177,7 @@ Each layout item is also a row of `signoff/pending`, with its figure.
   miss. A synthesized reset term of the form QN and not QN, which had made
   every start fail, is now resolved by the flip-flop's own state
   (`doc/verification.rst`, Four-state check).
+- The timing models differ from the block by up to 5.7 ps on the fclk ports
+  (`make handoff-check`).
 - The scan chains' lengths follow the trees' sizes: the pclk tree has one
   chain of 191 flip-flops, the others 1,122 to 1,125.
