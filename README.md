@@ -9,9 +9,9 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed floorplan of full2 (`runs/07_full_run.rst`), 374.4 x 188.5 um, the die
-before it was reshaped to 2.02:1. The lanes and the coefficient column stand in
-the west, the pipes between them and line-buffer column 0, the line buffer's
+*Routed floorplan of full3 (`runs/11_full3.rst`), 377.5 x 186.8 um, still
+with full2's clock tree. The lanes and the coefficient column stand in the
+west, the pipes between them and line-buffer column 0, the line buffer's
 write-data and read registers in the two channels, and the output FIFO and
 stage at the east edge. The dark red lines are the dclk tree's first three
 levels from the mux. Cells are shaded by unit, the macros' pin edges are dark.
@@ -51,9 +51,9 @@ typical-only timing views and is an estimate.
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um; full2's die (374.436 x 188.460 um, 1.987:1) fails the floorplan check | place-3, `make check-floorplan`; goal `die_area_um2` |
 | Utilization | 52% at RTL freeze | 53.71% routed (cells and taps 13,136 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | full2, `make check-floorplan` |
 | SLVT share | at most 25% of instances | 6.5% (6,220 of 95,642) | full2, `make check-vt` |
-| Insertion delay | at most 350 ps each clock | routed (old tree): dclk 471 ps (506 ps in low), fclk 320 ps, pclk 266 ps, test_clk 570 ps; new tree at global route: dclk 366 ps (383 ps in low), fclk 329 ps, pclk 296 ps, test_clk 388 ps | full2, f1g (`runs/10_clock_structure.rst`), `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | routed (old tree): dclk 237 ps (241 ps in low), fclk 137 ps, pclk 76 ps, test_clk 248 ps; new tree at global route: dclk 89 ps (91 ps in low), fclk 88 ps, pclk 49 ps, test_clk 95 ps | full2, f1g, `make flow-check-clocks` |
-| Hold cells | about 4,000 planned | 15,246 (9,106 at the clock-tree stage, 6,149 at global route); new tree 10,299 (4,045 and 6,254) | full2, f1g |
+| Insertion delay | at most 350 ps each clock | routed, old tree, new outline: dclk 433 ps (475 ps in low), fclk 315 ps, pclk 283 ps, test_clk 507 ps (full3); new tree at global route: dclk 366 ps (383 ps in low), fclk 329 ps, pclk 296 ps, test_clk 388 ps | full3, f1g (`runs/10_clock_structure.rst`), `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | routed, old tree, new outline: dclk 210 ps (215 ps in low), fclk 137 ps, pclk 89 ps, test_clk 217 ps (full3); new tree at global route: dclk 89 ps (91 ps in low), fclk 88 ps, pclk 49 ps, test_clk 95 ps | full3, f1g, `make flow-check-clocks` |
+| Hold cells | about 4,000 planned | full2 15,246 (9,106 at the clock-tree stage, 6,149 at global route); full3 8,160 (7,876 and 284); new tree 10,299 (4,045 and 6,254), and 1,900 at the clock-tree stage with the chains reordered by leaf | full2, full3, f1g, f1s2 |
 | Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 584,735 um of wire, no M8 or M9 signal wire | full2, signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | full2, signoff `drc`, `lvs` |
 | Setup, SS | no negative slack | high -57 ps (85 endpoints into the line buffer's write-data registers), low +134 ps, shift +787 ps | full2, signoff `slack` |
