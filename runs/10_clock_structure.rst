@@ -184,5 +184,16 @@ then had far less to do::
    f1s2    6,240                       1,900       +10.0 ps         +13.0 ps
    ======  ==========================  ==========  ===============  ===========
 
-The reorder does not touch the clock nets, so f1's clock figures stand for
-f1s2. f1s2 was not taken through global route.
+f1s2 then ran the flow's global-route stage (four threads, 31 minutes against
+f1g's 62 and full3's 77), with ``grt_finish.tcl``::
+
+    [INFO RSZ-0046] Found 994 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1129 hold buffers.
+    Global route after hold repair: setup WNS 1.2 ps, hold WNS 13.3 ps, 0 slew and 0 capacitance violations
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    Global route after timing repair: setup WNS 1.2 ps, hold WNS 15.0 ps, 0 slew and 0 capacitance violations
+
+There was no overflow (14.36% of the resources). The hold cells of the two
+stages come to 3,039, under the plan's 4,000, against f1g's 10,299 and full2's
+15,246. The reorder does not touch the clock nets, so f1's clock figures stand
+for f1s2.

@@ -187,11 +187,11 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - -
      - `Clock-tree structure on the centred floorplan <10_clock_structure.rst>`_
    * - f1s2
-     - f1 with the scan chains reordered by clock leaf before the repair
-     - +13.0 after repair
+     - f1 with the scan chains reordered by clock leaf before the repair, through global route
+     - +13.0 after repair; +1.2 at global route
      - 0
-     - +10.0 at FF after 1,900 hold cells (6,240 endpoints)
-     - not run
+     - +10.0 at FF after 1,900 hold cells (6,240 endpoints); at global route +15.0 after 1,139 more (3,039 in all)
+     - 0 (14.36% of resources)
      - not reached
      - -
      - `Clock-tree structure on the centred floorplan <10_clock_structure.rst>`_

@@ -53,7 +53,7 @@ typical-only timing views and is an estimate.
 | SLVT share | at most 25% of instances | 6.5% (6,220 of 95,642) | full2, `make check-vt` |
 | Insertion delay | at most 350 ps each clock | routed, old tree, new outline: dclk 433 ps (475 ps in low), fclk 315 ps, pclk 283 ps, test_clk 507 ps (full3); new tree at global route: dclk 366 ps (383 ps in low), fclk 329 ps, pclk 296 ps, test_clk 388 ps | full3, f1g (`runs/10_clock_structure.rst`), `make flow-check-clocks` |
 | Skew | at most 80 ps in each domain | routed, old tree, new outline: dclk 210 ps (215 ps in low), fclk 137 ps, pclk 89 ps, test_clk 217 ps (full3); new tree at global route: dclk 89 ps (91 ps in low), fclk 88 ps, pclk 49 ps, test_clk 95 ps | full3, f1g, `make flow-check-clocks` |
-| Hold cells | about 4,000 planned | full2 15,246 (9,106 at the clock-tree stage, 6,149 at global route); full3 8,160 (7,876 and 284); new tree 10,299 (4,045 and 6,254), and 1,900 at the clock-tree stage with the chains reordered by leaf | full2, full3, f1g, f1s2 |
+| Hold cells | about 4,000 planned | full2 15,246 (9,106 at the clock-tree stage, 6,149 at global route); full3 8,160 (7,876 and 284); new tree 10,299 (4,045 and 6,254), and 3,039 (1,900 and 1,139) with the chains also reordered by clock leaf | full2, full3, f1g, f1s2 |
 | Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 584,735 um of wire, no M8 or M9 signal wire | full2, signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | full2, signoff `drc`, `lvs` |
 | Setup, SS | no negative slack | high -57 ps (85 endpoints into the line buffer's write-data registers), low +134 ps, shift +787 ps | full2, signoff `slack` |
