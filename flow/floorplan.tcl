@@ -309,7 +309,9 @@ proc on_track {x grid dbu} {
 set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
 set east_middle [expr {($column_x(3) + $line_width + $core_ux) / 2.0}]
 set clock_pitch 2.0
-set clock_pin_size {0.064 0.512}
+# The width is M7's own wire width, since the width table allows 0.032, 0.160, 0.288 um and so on, and a 0.064 um pin
+# broke M7.W.3 in full3's GDS.
+set clock_pin_size {0.032 0.512}
 set clock_y [expr {[lindex $clock_pin_size 1] / 2.0}]
 set clock_x $mux_x
 foreach port $clock_ports {

@@ -73,3 +73,42 @@ Floorplan and Vt
     PASS  die 377.460 x 186.840 um, aspect 2.0202 within 2.0 to 2.5, long side west to east
     PASS  utilization 53.51% (cells and taps 12975 um2, macros 23468 um2) within 52 +- 2
     PASS  SLVT 6241 of 93779 instances, 6.7% (at most 25%)
+
+Sign-off run
+------------
+
+``signoff run`` on full3's database (``-D final=build/eco/results``, eight
+cores, 36 minutes) ended::
+
+    SIGNOFF FAIL finch_dec (not signed off): 24 passed; failed: drc, slack, electrical, record; open: clocks
+
+.. table:: full3 against full2 at sign-off
+
+   ===========================  =========================  =========================
+   Figure                       full2                      full3
+   ===========================  =========================  =========================
+   setup, SS (high/low/shift)   -56.9 / +134.2 / +786.6    +5.3 / +158.2 / +781.2
+   hold, FF (every mode)        -8.2 ps (6 to 10 ends)     -7.1 ps (5 ends)
+   hold, SS in shift            -3.0 ps                    -16.4 ps
+   slew pins over 320 ps, SS    70                         0
+   clock pins over 60 ps, TT    103 (worst 256.5 ps)       271 (worst 119.9 ps)
+   dclk port registers          93 ps from the mean        63.6 ps
+   wire                         584,735 um                 567,245 um
+   IR drop                      1.53%                      1.77%
+   DRC                          clean                      2 markers of M7.W.3
+   ===========================  =========================  =========================
+
+Setup and slew pass for the first time, and the pending rows for them were
+removed (the sign-off run asked for it: "nothing fails under the pending row").
+The ``electrical`` and ``slack`` checks fail only on those stale rows and the
+hold misses, and ``record`` on the figures that moved, which a ``--record``
+run of the changed checks renewed. The shift hold miss at SS moved to
+``scan_in[13]`` into ``u_output.slot_left[3]/SI``: the first scan input of the
+pclk chain, whose port budget counts from the test_clk register nearest the
+mean while the old tree clocks the pclk chain later in shift.
+
+DRC found two markers of M7.W.3 (an M7 width that is an even multiple of the
+minimum width) at (363.28, 0.51) um, the pclk pin. The clock pins were 0.064 um
+wide, and M7's width table allows 0.032, 0.160, 0.288 um and so on; the
+floorplan now draws them 0.032 um wide. full2's deck ran on other windows and
+did not see its pins.

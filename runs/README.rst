@@ -159,6 +159,15 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0 (router); deck clean
      - 12,895 (87,379 cells)
      - `The first full run of make signoff from a clean checkout <07_full_run.rst>`_
+   * - full3
+     - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
+     - high +5.3, low +158.2, shift +781.2
+     - 0
+     - -7.1 at FF (5 endpoints), -16.4 at SS in shift (1)
+     - 0 (12.51% of resources)
+     - 0 (router); 2 markers of M7.W.3 at the pclk pin
+     - 12,736 (85,570 cells)
+     - `full3: the 2.02:1 outline and the repair after hold repair, with the old tree <11_full3.rst>`_
    * - place-3
      - detailed placement on the 2.02:1 die, mux 10 um west of column c0
      - not read

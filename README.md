@@ -18,25 +18,26 @@ levels from the mux. Cells are shaded by unit, the macros' pin edges are dark.
 Drawn by `flow/layout_picture.py` from the routed DEF.*
 
 **The design is not signed off.** `make signoff` has run from a clean checkout
-to a routed database and GDS with its scan chains (run full2), and
-`signoff run` has run with every check in all three modes on that database
-(run final-full2), ending `SIGNOFF OPEN` with 25 checks passed, among them
-equivalence, crossings, gate-level simulation of the bench, DRC, LVS, IR drop
-and power. What fails is listed in `signoff/pending` with its figure: the clock
-trees miss their insertion, skew, slew and dclk port-arrival targets, 85 paths
-miss setup in high by up to 57 ps, a few shift paths miss hold by up to 8 ps,
-70 pins miss the slew limit, the switching run with the routed delays finds
-dclk phases under 500 ps, and the four-state check on the gate-level netlist
-fails in its start with dpll_clk stopped high, which the specification
-excludes. Since full2 the die was reshaped to 2.02:1 and the dclk mux moved to
-the middle of its sinks (place-3), and the clock tree was rebuilt and judged at
-the clock-tree stage and global route (f1, f1g); none of this has reached a
-routed database with a sign-off run yet.
+to a routed database and GDS on the reshaped 2.02:1 die (run full3, commit
+4a1fa84, still with full2's clock tree), and its `signoff run` ended `SIGNOFF
+FAIL` with 24 checks passed, among them equivalence, crossings, gate-level
+simulation of the bench, LVS, IR drop, power and, for the first time, setup in
+every mode and slew at every corner. What fails is listed in `signoff/pending`
+with its figure: the clock trees miss their insertion, skew, clock-slew and
+dclk port-arrival targets, five line-buffer paths miss hold at FF by up to
+7.1 ps and the pclk chain's first scan input by 16.4 ps at SS in shift, the
+pclk pin breaks one M7 width rule, the switching run with the routed delays
+finds dclk phases under 500 ps (full2), and the four-state check on the
+gate-level netlist fails in its start with dpll_clk stopped high, which the
+specification excludes. The rebuilt clock tree (runs record 10) has been judged
+at the clock-tree stage and at global route (f1g, f1s2), not yet on a routed
+database.
 
 ## Targets and results
 
-Figures come from full2, the `make signoff` run on commit 305bb0d, and its
-sign-off run on the routed database, unless the row says otherwise;
+Figures come from full3, the `make signoff` run on commit 4a1fa84 (new
+outline, old clock tree), and its sign-off run on the routed database, unless
+the row says otherwise;
 `runs/signoff.csv` holds the main figures. Every figure that touches an SRAM macro rests on the macros'
 typical-only timing views and is an estimate.
 
@@ -46,22 +47,22 @@ typical-only timing views and is an estimate.
 | Fixed latency | first pixel 4 pclk cycles after the strobe, every line | met on every line of every run | all bench runs |
 | Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 87,379 placed without fill | full2, signoff `design`, `size` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | full3, signoff `mutants` |
+| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 85,570 placed without fill | full3, signoff `size`, `placement` |
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um; full2's die (374.436 x 188.460 um, 1.987:1) fails the floorplan check | place-3, `make check-floorplan`; goal `die_area_um2` |
-| Utilization | 52% at RTL freeze | 53.71% routed (cells and taps 13,136 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | full2, `make check-floorplan` |
-| SLVT share | at most 25% of instances | 6.5% (6,220 of 95,642) | full2, `make check-vt` |
+| Utilization | 52% at RTL freeze | 53.51% routed (cells and taps 12,975 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | full3, `make check-floorplan` |
+| SLVT share | at most 25% of instances | 6.7% (6,241 of 93,779) | full3, `make check-vt` |
 | Insertion delay | at most 350 ps each clock | routed, old tree, new outline: dclk 433 ps (475 ps in low), fclk 315 ps, pclk 283 ps, test_clk 507 ps (full3); new tree at global route: dclk 366 ps (383 ps in low), fclk 329 ps, pclk 296 ps, test_clk 388 ps | full3, f1g (`runs/10_clock_structure.rst`), `make flow-check-clocks` |
 | Skew | at most 80 ps in each domain | routed, old tree, new outline: dclk 210 ps (215 ps in low), fclk 137 ps, pclk 89 ps, test_clk 217 ps (full3); new tree at global route: dclk 89 ps (91 ps in low), fclk 88 ps, pclk 49 ps, test_clk 95 ps | full3, f1g, `make flow-check-clocks` |
 | Hold cells | about 4,000 planned | full2 15,246 (9,106 at the clock-tree stage, 6,149 at global route); full3 8,160 (7,876 and 284); new tree 10,299 (4,045 and 6,254), and 3,039 (1,900 and 1,139) with the chains also reordered by clock leaf | full2, full3, f1g, f1s2 |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 584,735 um of wire, no M8 or M9 signal wire | full2, signoff `routing` |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes (deck on 145 of 722 windows), LVS passes by connectivity | full2, signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high -57 ps (85 endpoints into the line buffer's write-data registers), low +134 ps, shift +787 ps | full2, signoff `slack` |
-| Hold, FF | no negative slack | -8.2 ps in every mode (6 endpoints in high and low, 10 in shift, in the line buffer); at SS, shift -3.0 ps on one scan input | full2, signoff `slack` |
-| Slew | Liberty's 320 ps | 384 ps worst, 70 pins over at SS, 56 at FF | full2, signoff `electrical` |
-| Static IR drop | 3% per rail | 1.53% (10.7 mV), fed at the 17 M9 straps of each rail | full2, signoff `ir` |
-| Power | no target | 108.4 mW at the workload, 82.5 mW of it in the macros' stated figures | full2, signoff `power` |
-| Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | full2, signoff `equiv`, `gatesim` |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 567,245 um of wire, no M8 or M9 signal wire | full3, signoff `routing` |
+| DRC, LVS | no class of error beyond a stock block's | DRC: 2 markers of M7.W.3 on the pclk pin (0.064 um wide, now 0.032 in the floorplan), deck on 145 of 722 windows; LVS passes by connectivity | full3, signoff `drc`, `lvs` |
+| Setup, SS | no negative slack | high +5.3 ps, low +158.2 ps, shift +781.2 ps (full2: high -56.9 ps on 85 endpoints) | full3, signoff `slack` |
+| Hold, FF | no negative slack | -7.1 ps in every mode (5 endpoints in the line buffer); at SS, shift -16.4 ps on the pclk chain's first scan input | full3, signoff `slack` |
+| Slew | Liberty's 320 ps | no pin over at any corner (full2: 70 pins at SS, worst 384 ps) | full3, signoff `electrical` |
+| Static IR drop | 3% per rail | 1.77% on VDD (12.4 mV), 1.50% on VSS, fed at the M9 straps | full3, signoff `ir` |
+| Power | no target | 108.1 mW at the workload, 82.5 mW of it in the macros' stated figures | full3, signoff `power` |
+| Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | full3, signoff `equiv`, `gatesim` |
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays: every high-rate low phase 446 to 454 ps at the flip-flops at SS (468 to 476 ps at FF), from duty-cycle distortion, not a switch; 34 of 100 switches in the 90-minute limit, 38 frames exact | full2, `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; synthesized and final netlist: none in three starts, `strm_ready` unknown with dpll_clk stopped high (outside the specification) | full2, `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | full2, `make scan-flush` |
@@ -149,21 +150,24 @@ holds the placed design to the floorplan rules.
 
 Each layout item is also a row of `signoff/pending`, with its figure.
 
-- Clock trees: the routed figures are still full2's old tree, which misses
-  every target but pclk's. The new structure (leaf cells for every register,
-  gate and macro, taps on a spine from a root beside the mux, the tree
-  builder only below the taps, `runs/10_clock_structure.rst`) reads dclk 366
-  ps and 89 ps at global route against 350 and 80, test_clk 388 and 95 ps,
-  fclk skew 88 ps. The port net to the mux (59 ps against 30), the mux's
-  position west of the sinks' middle and the chained spine are the causes
-  left (design review rows 28, 29 and 31). It has not yet been routed.
-- Setup at SS in high: full2 missed by 57 ps on 85 endpoints, 79 of them lane
-  parse-loop paths that global route read at +2.8 ps and 6 through weak hold
-  cells from the clock-tree stage (`runs/08_outline_and_global_route.rst`).
-  Global route now repairs slew, setup and hold again after its hold repair.
-- Hold at FF (-8.2 ps) and 70 slew misses in full2. Nearly all hold cells come
-  from skew (`runs/08`); the scan chains are now reordered by clock leaf once
-  the tree is built.
+- Clock trees: the routed figures are full3's, on the old tree, which misses
+  every target but dpll_clk's (dclk 433 and 210 ps, test_clk 507 and 217 ps,
+  271 clock pins over 60 ps at TT, dclk port registers up to 64 ps from the
+  mean). The new structure (leaf cells for every register, gate and macro,
+  taps on a spine from a root beside the mux, the tree builder only below the
+  taps, `runs/10_clock_structure.rst`) reads dclk 366 and 89 ps at global
+  route against 350 and 80, test_clk 388 and 95 ps, fclk skew 88 ps. The port
+  net to the mux (59 ps against 30), the mux's position west of the sinks'
+  middle and the chained spine are the causes left (design review rows 28, 29
+  and 31). It has not yet been routed.
+- Hold: five line-buffer paths miss by up to 7.1 ps at FF and the pclk
+  chain's first scan input by 16.4 ps at SS in shift (full3). Nearly all hold
+  repair comes from skew (`runs/08`); with the new tree and the chains
+  reordered by clock leaf, hold cells fall to 3,039 at global route (f1s2).
+- Setup and slew now pass in every mode and corner (full3), after the repair
+  that global route runs again after its hold repair (`runs/11_full3.rst`).
+- DRC: the 0.064 um M7 clock pins break M7.W.3; the floorplan now draws them
+  0.032 um wide, not yet built.
 - The timing ECO routes only the changed nets, but its router needs more
   memory than a run had, so its repair is off (`runs/09_timing_eco.rst`).
 - Live switching with the routed delays fails the 500 ps phase limit by
