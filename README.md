@@ -64,7 +64,7 @@ typical-only timing views and is an estimate.
 | Power | no target | 108.1 mW at the workload, 82.5 mW of it in the macros' stated figures | full3, signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | full3, signoff `equiv`, `gatesim` |
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays: every high-rate low phase 446 to 454 ps at the flip-flops at SS (468 to 476 ps at FF), from duty-cycle distortion, not a switch; 34 of 100 switches in the 90-minute limit, 38 frames exact | full2, `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
-| Four-state outputs | no control output unknown after reset | RTL: none in four starts; synthesized and final netlist: none in three starts, `strm_ready` unknown with dpll_clk stopped high (outside the specification) | full2, `make four-state`, `make four-state-netlist` |
+| Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: none in three starts, `strm_ready` unknown from 495.118 ns with dpll_clk stopped high (outside the specification) | full3 (final netlist), full2 (synthesized netlist), `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | full2, `make scan-flush` |
 
 The hand-off views (GDS, LEF abstract, Liberty for high and low at SS and FF
