@@ -221,9 +221,33 @@ if {!$repair} {
 }
 
 # Detailed routing
-# Nets that keep their wires are left alone by the router's first passes, which route only the unwired nets. The
-# router still builds every worker of the die in those passes, and on full2 its memory grew past 15 GB a few minutes
-# into the first pass with only 386 nets to route.
+# Routing only the changed nets among kept wires costs more memory than routing the whole block: the router builds
+# every worker of the die in its first pass, and on full3 that pass grew to 32.6 GB at 20% of the die with 232 nets to
+# route (runs record 09). So after a repair every signal wire is destroyed and the block is routed again from its
+# guides, as the route stage routes it: the unchanged nets keep the guides of the global route, and the changed nets
+# have the guides of the incremental global route above. Without a repair nothing is routed.
+if {$repair} {
+  set destroyed 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getTermCount] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::report "ECO: $destroyed wires destroyed, every signal net is routed again from its guides"
+  if {[llength $unguided] > 0} {
+    error "ECO: [llength $unguided] nets have no guides, first [lindex $unguided 0]"
+  }
+}
+
 set unrouted {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1} {
@@ -233,9 +257,12 @@ foreach net [$block getNets] {
 utl::report "ECO: [llength $unrouted] nets to route"
 
 if {[llength $unrouted] > 0} {
+  # The route stage's arguments (scripts/detail_route.tcl of the flow)
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args [concat $route_args $::env(DETAILED_ROUTE_ARGS)]
+  } else {
+    lappend route_args -drc_report_iter_step 5
   }
 
   # DRT-1231 (a pin without access point) can stop the router on a net that was not changed, next to one that was.
@@ -263,6 +290,21 @@ if {[llength $unrouted] > 0} {
     }
   }
   utl::report "ECO: [drt::detailed_route_num_drvs] routing violations after detailed routing"
+
+  # Antenna repair after routing, as in the route stage (scripts/detail_route.tcl of the flow)
+  if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set antenna_rounds 0
+    if {[repair_antennas]} {
+      log_cmd detailed_route {*}$route_args
+      incr antenna_rounds
+    }
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+      repair_antennas
+      log_cmd detailed_route {*}$route_args
+      incr antenna_rounds
+    }
+    utl::report "ECO: $antenna_rounds antenna repair rounds, [drt::detailed_route_num_drvs] routing violations"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 

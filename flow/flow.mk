@@ -63,9 +63,13 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
 ECO_HOLD_CELL_SETUP ?= 100
-# Repair is off by default. On full2 the router's first pass over the routed block, with only the changed nets to
-# route, went past 15 GB within minutes, so with repair on the stage needs more memory than a run is given here.
+# Repair is off by default until a repaired database has passed sign-off. After a repair the stage routes the whole
+# block again from its guides, which takes as much memory as the route stage (33.6 GB at six threads in full4 with
+# glibc's allocator).
 ECO_REPAIR ?= 0
+# The stage's session runs with jemalloc where it is installed: glibc's allocator keeps the memory of the router's
+# finished workers (runs record 09).
+ECO_PRELOAD ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 ECO_MODES ?= high low shift
 
 ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -86,7 +90,7 @@ flow-eco:
 	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
 	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELL_SETUP=$(ECO_HOLD_CELL_SETUP) \
-	  ECO_REPAIR=$(ECO_REPAIR) \
+	  ECO_REPAIR=$(ECO_REPAIR) LD_PRELOAD=$(ECO_PRELOAD) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
