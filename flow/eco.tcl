@@ -100,6 +100,26 @@ if {!$repair} {
   set nets_before [net_pin_map $block]
   set cells_before [cell_map $block]
 
+  # Leaf buffer for the dpll leg's synchronizer
+  # The two synchronizer flip-flops of the dpll leg hang on the 91 um net from the dpll_clk port buffer with the leg's
+  # clock gate, and their clock pins see 79 ps of slew at TT against 60 (eco7). A buffer beside them drives only
+  # their clock pins, so the long net ends on its input.
+  if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_PINS]} {
+    set leaf_pins [get_pins $::env(ECO_CLOCK_LEAF_PINS)]
+    set dbu [$block getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach pin $leaf_pins {
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      set x [expr {$x + double([lindex $location 0]) / $dbu / [llength $leaf_pins]}]
+      set y [expr {$y + double([lindex $location 1]) / $dbu / [llength $leaf_pins]}]
+    }
+    log_cmd insert_buffer -buffer_cell [get_lib_cells */$::env(ECO_CLOCK_LEAF_CELL)] -load_pins $leaf_pins \
+      -location [list $x $y] -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+    [$block findNet eco_clock_leaf_net] setSigType CLOCK
+    utl::report "ECO: clock leaf buffer at ($x, $y) um for [llength $leaf_pins] clock pins"
+  }
+
   # Repair
   # Slew first, then setup, then hold, which must not undo the setup repair. Only the nets that a repair changes
   # are routed again below.

@@ -59,10 +59,14 @@ flow-final-from-grt:
 ECO_BUILD ?= build/eco
 ECO_INPUT ?= $(FLOW_BUILD)/results
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+# eco7's route took 8 ps of hold slack at FF from the repair's estimate, so hold aims 15 ps above the limit.
+ECO_HOLD_MARGIN ?= 15
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
 ECO_HOLD_CELL_SETUP ?= 100
+# Clock pins that get a leaf buffer of their own before the repair
+ECO_CLOCK_LEAF_PINS ?= u_clock_mux.u_dpll_sync_a/CLK u_clock_mux.u_dpll_sync_b/CLK
+ECO_CLOCK_LEAF_CELL ?= BUFx2_ASAP7_75t_SL
 # Repair is off by default until a repaired database has passed sign-off. After a repair the stage routes the whole
 # block again from its guides, which takes as much memory as the route stage (33.6 GB at six threads in full4 with
 # glibc's allocator).
@@ -70,6 +74,8 @@ ECO_REPAIR ?= 0
 # The stage's session runs with jemalloc where it is installed: glibc's allocator keeps the memory of the router's
 # finished workers (runs record 09).
 ECO_PRELOAD ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+# The router's result depends on its thread count, so the stage's own count is fixed.
+ECO_THREADS ?= 8
 ECO_MODES ?= high low shift
 
 ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -81,7 +87,7 @@ ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(ECO_BUILD))/logs \
   REPORTS_DIR=$(abspath $(ECO_BUILD))/reports \
   OBJECTS_DIR=$(abspath $(ECO_BUILD))/objects \
-  NUM_CORES=$(FLOW_THREADS) \
+  NUM_CORES=$(ECO_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 flow-eco:
@@ -90,6 +96,7 @@ flow-eco:
 	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
 	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELL_SETUP=$(ECO_HOLD_CELL_SETUP) \
+	  ECO_CLOCK_LEAF_PINS="$(ECO_CLOCK_LEAF_PINS)" ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) \
 	  ECO_REPAIR=$(ECO_REPAIR) LD_PRELOAD=$(ECO_PRELOAD) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
