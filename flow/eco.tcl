@@ -114,7 +114,7 @@ if {!$repair} {
       set x [expr {$x + double([lindex $location 0]) / $dbu / [llength $leaf_pins]}]
       set y [expr {$y + double([lindex $location 1]) / $dbu / [llength $leaf_pins]}]
     }
-    log_cmd insert_buffer -buffer_cell [get_lib_cells */$::env(ECO_CLOCK_LEAF_CELL)] -load_pins $leaf_pins \
+    log_cmd insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_CLOCK_LEAF_CELL)] 0] -load_pins $leaf_pins \
       -location [list $x $y] -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
     [$block findNet eco_clock_leaf_net] setSigType CLOCK
     utl::report "ECO: clock leaf buffer at ($x, $y) um for [llength $leaf_pins] clock pins"
@@ -130,7 +130,7 @@ if {!$repair} {
   # Hold endpoints left by the repair
   # repair_timing can give up on a few endpoints (RSZ-0064) whose drivers it cannot buffer. Those get a delay cell
   # in front of the endpoint itself, where the setup slack allows it.
-  set hold_cell [get_lib_cells */$::env(ECO_HOLD_CELL)]
+  set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
   set hold_cells 0
   for {set round 1} {$round <= 3} {incr round} {
     set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
