@@ -114,9 +114,16 @@ if {!$repair} {
       set x [expr {$x + double([lindex $location 0]) / $dbu / [llength $leaf_pins]}]
       set y [expr {$y + double([lindex $location 1]) / $dbu / [llength $leaf_pins]}]
     }
+
+    # The clock-tree stage holds every clock net from repair (dont_touch), so the net is released for the insertion.
+    set source_net [[$block findITerm [lindex $::env(ECO_CLOCK_LEAF_PINS) 0]] getNet]
+    $source_net setDoNotTouch 0
     log_cmd insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_CLOCK_LEAF_CELL)] 0] -load_pins $leaf_pins \
       -location [list $x $y] -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
-    [$block findNet eco_clock_leaf_net] setSigType CLOCK
+    $source_net setDoNotTouch 1
+    set leaf_net [$block findNet eco_clock_leaf_net]
+    $leaf_net setSigType CLOCK
+    $leaf_net setDoNotTouch 1
     utl::report "ECO: clock leaf buffer at ($x, $y) um for [llength $leaf_pins] clock pins"
   }
 
