@@ -103,28 +103,37 @@ if {!$repair} {
   # Leaf buffer for the dpll leg's synchronizer
   # The two synchronizer flip-flops of the dpll leg hang on the 91 um net from the dpll_clk port buffer with the leg's
   # clock gate, and their clock pins see 79 ps of slew at TT against 60 (eco7). A buffer beside them drives only
-  # their clock pins, so the long net ends on its input.
+  # their clock pins, so the long net ends on its input. The buffer is made in the database: insert_buffer stops on
+  # the held clock net (ODB-1202), and with the net released it crashed in its legalization (signal 8).
   if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_PINS]} {
-    set leaf_pins [get_pins $::env(ECO_CLOCK_LEAF_PINS)]
-    set dbu [$block getDbUnitsPerMicron]
-    set x 0.0
-    set y 0.0
-    foreach pin $leaf_pins {
-      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      set x [expr {$x + double([lindex $location 0]) / $dbu / [llength $leaf_pins]}]
-      set y [expr {$y + double([lindex $location 1]) / $dbu / [llength $leaf_pins]}]
-    }
-
-    # The clock-tree stage holds every clock net from repair (dont_touch), so the net is released for the insertion.
-    set source_net [[$block findITerm [lindex $::env(ECO_CLOCK_LEAF_PINS) 0]] getNet]
-    $source_net setDoNotTouch 0
-    log_cmd insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(ECO_CLOCK_LEAF_CELL)] 0] -load_pins $leaf_pins \
-      -location [list $x $y] -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
-    $source_net setDoNotTouch 1
-    set leaf_net [$block findNet eco_clock_leaf_net]
+    set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_CELL)]
+    set leaf_inst [odb::dbInst_create $block $master eco_clock_leaf]
+    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net]
     $leaf_net setSigType CLOCK
+    set source_net [[$block findITerm [lindex $::env(ECO_CLOCK_LEAF_PINS) 0]] getNet]
+    set x 0
+    set y 0
+    foreach name $::env(ECO_CLOCK_LEAF_PINS) {
+      set iterm [$block findITerm $name]
+      set location [[$iterm getInst] getLocation]
+      set x [expr {$x + [lindex $location 0] / [llength $::env(ECO_CLOCK_LEAF_PINS)]}]
+      set y [expr {$y + [lindex $location 1] / [llength $::env(ECO_CLOCK_LEAF_PINS)]}]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    foreach iterm [$leaf_inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] == "SIGNAL"} {
+        $iterm connect [expr {[$mterm getIoType] == "INPUT" ? $source_net : $leaf_net}]
+      }
+    }
+    $leaf_inst setLocation $x $y
+    $leaf_inst setPlacementStatus PLACED
     $leaf_net setDoNotTouch 1
-    utl::report "ECO: clock leaf buffer at ($x, $y) um for [llength $leaf_pins] clock pins"
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    utl::report "ECO: clock leaf buffer at ($x, $y) um for [llength $::env(ECO_CLOCK_LEAF_PINS)] clock pins"
   }
 
   # Repair
