@@ -103,14 +103,16 @@ if {!$repair} {
   # Leaf buffer for the dpll leg's synchronizer
   # The two synchronizer flip-flops of the dpll leg hang on the 91 um net from the dpll_clk port buffer with the leg's
   # clock gate, and their clock pins see 79 ps of slew at TT against 60 (eco7). A buffer beside them drives only
-  # their clock pins, so the long net ends on its input. The buffer is made in the database: insert_buffer stops on
-  # the held clock net (ODB-1202), and with the net released it crashed in its legalization (signal 8).
+  # their clock pins, so the long net ends on its input. The buffer is made in the database, since insert_buffer
+  # crashed in its legalization (signal 8). The clock-tree stage holds every clock net (dont_touch), so the port net
+  # is released while its pins move.
   if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_PINS]} {
     set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_CELL)]
     set leaf_inst [odb::dbInst_create $block $master eco_clock_leaf]
     set leaf_net [odb::dbNet_create $block eco_clock_leaf_net]
     $leaf_net setSigType CLOCK
     set source_net [[$block findITerm [lindex $::env(ECO_CLOCK_LEAF_PINS) 0]] getNet]
+    $source_net setDoNotTouch 0
     set x 0
     set y 0
     foreach name $::env(ECO_CLOCK_LEAF_PINS) {
@@ -129,6 +131,7 @@ if {!$repair} {
     }
     $leaf_inst setLocation $x $y
     $leaf_inst setPlacementStatus PLACED
+    $source_net setDoNotTouch 1
     $leaf_net setDoNotTouch 1
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {double($x) / $dbu}]
