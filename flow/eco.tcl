@@ -100,6 +100,9 @@ if {!$repair} {
   set nets_before [net_pin_map $block]
   set cells_before [cell_map $block]
 
+  # The global router follows every edit from here, so that nets made by hand get guides as well.
+  log_cmd global_route -start_incremental
+
   # Leaf buffer for the dpll leg's synchronizer
   # The two synchronizer flip-flops of the dpll leg hang on the 91 um net from the dpll_clk port buffer with the leg's
   # clock gate, and their clock pins see 79 ps of slew at TT against 60 (eco7). A buffer beside them drives only
@@ -188,7 +191,6 @@ if {!$repair} {
       lappend locked $inst
     }
   }
-  log_cmd global_route -start_incremental
   if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
     set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
       -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
