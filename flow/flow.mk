@@ -67,10 +67,9 @@ ECO_HOLD_CELL_SETUP ?= 100
 # Clock pins that get a leaf buffer of their own before the repair
 ECO_CLOCK_LEAF_PINS ?= u_clock_mux.u_dpll_sync_a/CLK u_clock_mux.u_dpll_sync_b/CLK
 ECO_CLOCK_LEAF_CELL ?= BUFx2_ASAP7_75t_SL
-# Repair is off by default until a repaired database has passed sign-off. After a repair the stage routes the whole
-# block again from its guides, which takes as much memory as the route stage (33.6 GB at six threads in full4 with
-# glibc's allocator).
-ECO_REPAIR ?= 0
+# After a repair the stage routes the whole block again from its guides, which takes as much memory as the route
+# stage (32.5 GB at eight threads in eco7). ECO_REPAIR=0 passes the routed database through unchanged.
+ECO_REPAIR ?= 1
 # The stage's session runs with jemalloc where it is installed: glibc's allocator keeps the memory of the router's
 # finished workers (runs record 09).
 ECO_PRELOAD ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)

@@ -339,3 +339,10 @@ Not done
   met one, and it has not run yet.
 - ``ECO_REPAIR`` stays 0 in the flow until a whole run of the stage is clean
   and signed off.
+
+Since then
+----------
+
+The stage now routes the whole block again from its guides after a repair,
+which needs no more memory than the route stage, and the windowed routing was
+not taken further (record 15).

@@ -177,6 +177,15 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0
      - 11,853 (75,750 cells)
      - `full4: the new clock tree routed, and release 1.0 <13_full4.rst>`_
+   * - eco7
+     - ECO stage on full4's routed database: repair, then the whole block routed again from its guides; sign-off run
+     - high +12.2, low +258.9, shift +794.2
+     - 0
+     - +2.1 at FF (line-buffer macro write data); +23.2 at SS
+     - -
+     - 0
+     - 11,862 (75,871 cells)
+     - `Timing ECO with a full re-route: eco7 and eco8 <15_eco_reroute.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2
