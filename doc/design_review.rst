@@ -259,19 +259,22 @@ a reviewer given only the statement of work and those sections.
      - Slew, setup and hold repaired again after the global-route hold repair
        (``grt_finish.tcl``), fewer hold cells through the tree of row 24, and
        the timing ECO of row 27. full3 passed setup and slew; full4, with
-       the new tree, misses setup by 4.9 ps on seven lane paths and slew on
-       fourteen pins, which wait on the ECO's repair.
-     - runs records 08, 09, 11 and 13; sign-off runs of full3 and full4
+       the new tree, missed setup by 4.9 ps on seven lane paths and slew on
+       fourteen pins, and the ECO's repair closed both (eco8: setup +9.1 ps,
+       no slew pin over).
+     - runs records 08, 09, 11, 13 and 15; sign-off runs of full3, full4 and
+       eco8
    * - 27
      - The ECO stage's repair rerouted the whole design (eco-3), so full2's
        misses had no ECO.
      - serious
-     - The ECO repairs on the extracted database and routes only the changed
-       nets (386 of 89,635 on full2: setup +10.6 ps, hold +10.0 ps, no slew
-       miss on global routes). With every other net's wires kept, the
-       router's first pass grew to 32.6 GB within its first fifth on full3
-       (232 nets), so repair stays off by default.
-     - runs records 09 and 13
+     - The ECO repairs on the extracted database. Routing only the changed
+       nets among the kept wires grew past 32 GB within the first fifth of
+       the router's first pass on full3, so after the repair the whole block
+       is routed again from its guides, in about an hour at 32.6 GB. On
+       full4's database (eco8) sign-off then passed setup (+9.1 ps), hold
+       (+3.6 ps at FF) and slew.
+     - runs records 09, 13 and 15; sign-off run of eco8
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and

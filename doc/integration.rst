@@ -9,11 +9,17 @@ notes give the chip team what it needs to place, connect and time the block.
 Its behaviour at the ports is in the Finch-DEC interface specification, and its
 clocking and floorplan in the Finch-DEC specification.
 
-Every layout and timing figure below names the run it was measured on. Most
-come from full4, the release 1.0 database that ``make signoff`` built from
-commit 108366e, from its sign-off run, and from the views that ``make handoff``
-wrote from that database. A figure from full2 or full3, the earlier routed
-runs, says so. ``make handoff-check`` prints the same figures for any later run
+Every layout and timing figure below names the run it was measured on. The
+release 1.1 database is eco8: full4, the routed database that ``make signoff``
+built from commit 108366e, after the ECO stage, which added 1,011 cells and
+routed the block again. Timing figures, the checks of the views and the known
+limits come from eco8, its sign-off run and the views that ``make handoff``
+wrote from it. The ECO moves no pin, strap or macro, so the outline, pin,
+supply and scan tables keep full4's figures, and eco8's LEF check, sign-off
+run and scan flush gave the same outline, pins, IR drop, power and chains. The
+models' clock-tree paths and the reference registers of the port budgets were
+read on full4 and not again on eco8. A figure from full2 or full3, the earlier
+routed runs, says so. ``make handoff-check`` prints the same figures for any later run
 (see Checks of the views).
 
 Outline and pins
@@ -147,8 +153,8 @@ switches with no dclk phase under 500 ps and output that matched the reference
 model after every switch. With the routed delays (``make switching-netlist``,
 100 switches at SS and 100 at FF) the output again matched after every switch,
 but dclk misses the 500 ps limit in every high-rate cycle, not only at a
-switch. Its low phase is 469 ps at the mux output and 451 to 456 ps at the
-flip-flops at SS (484 and 472 to 476 ps at FF), from duty-cycle distortion of
+switch. On eco8 its low phase is 472 ps at the mux output and 451 to 459 ps at
+the flip-flops at SS (485 and 473 to 477 ps at FF), from duty-cycle distortion of
 the 1 GHz path through the mux and the tree. No phase around a switch was
 shorter than these (see Known limits).
 
@@ -171,8 +177,8 @@ the registers of that clock only. dclk is generated inside the block and no
 functional port is timed on it, so its registers count under neither dpll_clk
 nor fclk, and the dpll_clk figure covers only the dclk mux's flip-flops on that
 clock. The specification's limit is 350 ps for each clock, for dclk counted
-from the source ports through the mux. On full4 dclk and test_clk miss it,
-while fclk and pclk meet it (see Known limits).
+from the source ports through the mux. On eco8 dclk in low and test_clk miss
+it, while fclk and pclk meet it (see Known limits).
 
 .. table:: Clock-tree paths of the models, rising edge (run full4, ps)
 
@@ -432,38 +438,41 @@ The ports that no register uses or drives (``ahb_haddr[1:0]``,
 ``ahb_hrdata[31:16]``, ``ahb_hreadyout`` and ``ahb_hresp``) have no arcs in the
 models, and the check requires that the block has no path there either.
 
-``make signoff`` wrote full4's views from its final database and ran the
-check on them against full4's sign-off run. The manifest names commit 02ae59f,
-to which the clone had moved during the run, and that commit changes only the
-timed switching scripts and the model script. The check gave these results.
+For release 1.1 ``make handoff`` wrote eco8's views from its final database,
+and ``make handoff-check`` ran on them against eco8's sign-off run. The check
+gave these results.
 
-.. table:: Checks of full4's views
+.. table:: Checks of eco8's views
 
    =========  ============================================================  =======
    View       Result                                                        Verdict
    =========  ============================================================  =======
-   LEF        CLASS BLOCK, SIZE 377.460 BY 186.840 equal to full4's die,    pass
-              261 signal pins equal to the netlist's ports, all on their
-              edges, VDD with 17 M9 straps and VSS with 18
+   LEF        CLASS BLOCK, SIZE 377.460 BY 186.840 equal to the die,        pass
+              263 pins (261 signal pins equal to the netlist's ports, all
+              on their edges, and the two M9 supply pins)
    GDS        outline (0, 0) to (377.460, 186.840) equal to the LEF box,    pass
               every layer inside it, 263 of 263 pins labelled inside their
               LEF shape
-   timing     all twelve worst slacks equal to those of full4's sign-off    pass
-              run to 0.1 ps, among them setup -4.9 ps in high at SS and
-              hold -16.7 ps at FF in every mode
-   models     every input within 0.02 ps and every output 0.2 to 1.4 ps     pass
+   timing     all twelve worst slacks equal to those of eco8's sign-off     pass
+              run, among them setup +9.1 ps in high at SS and hold
+              +3.6 ps at FF in shift
+   models     every input within 0.02 ps and every output 0.2 to 1.3 ps     pass
               early, at both corners in both modes, with no figure over
               the 5 ps tolerance
    =========  ============================================================  =======
 
-.. table:: Model minus block, high rate, in ps (run full4, low rate gives the same differences)
+The same check passed on full4's views (release 1.0), where the worst slacks
+were those of full4 (setup -4.9 ps, hold -16.7 ps) and the outputs up to 1.4 ps
+early.
+
+.. table:: Model minus block, high rate, in ps (run eco8, low rate gives the same differences)
 
    ===================  ================  ======  ======
    Port                 Figure            SS      FF
    ===================  ================  ======  ======
    ``strm_sof``         required, late    0.0     0.0
    ``strm_sof``         required, early   0.0     0.0
-   ``strm_ready``       arrival, late     -0.6    -0.7
+   ``strm_ready``       arrival, late     -0.7    -0.7
    ``strm_ready``       arrival, early    -0.6    -0.6
    ``ahb_hwdata[0]``    required, late    0.0     0.0
    ``ahb_hwdata[0]``    required, early   0.0     0.0
@@ -475,11 +484,12 @@ timed switching scripts and the model script. The check gave these results.
    ``pix_data[0]``      arrival, early    -0.6    -0.6
    ===================  ================  ======  ======
 
-The outputs are early at worst on ``ahb_hrdata[12]``, by 1.4 ps at SS. The tool
+The outputs are early at worst on ``ahb_hrdata[12]``, by 1.3 ps at SS (1.4 ps on
+full4). The tool
 takes the output buffer's dependence on its load from the buffer's Liberty
 table, as a lumped load, and so leaves out part of the delay of the wire from
 that buffer to the pin, which grows with the top's load. The models are
-therefore up to 1.4 ps optimistic for setup after the outputs and as much
+therefore up to 1.3 ps optimistic for setup after the outputs and as much
 pessimistic for hold. Against the block with its sign-off derates the models
 differ by 10 to 33 ps, which is the 5% on-chip variation that they leave to
 the top.
@@ -532,47 +542,45 @@ set. Each stop was seen once on full3, with the calculator set back to
 Known limits and open items
 ---------------------------
 
-The block is not signed off. The rows below come from full4 and its sign-off
-run, unless the row says otherwise. The models and the SDC carry the timing as
-it is, so the misses show at the top too.
+The block is not signed off. Its sign-off run (eco8) passes, and the rows below
+are what the project's own checks still find, from eco8 unless the row says
+otherwise. The models and the SDC carry the timing as it is, so the clock
+figures show at the top too.
 
 .. table:: Known limits
 
    ====================================  ======================================================  ===================
    Item                                  Figure                                                  Run
    ====================================  ======================================================  ===================
-   setup, high rate at SS                -4.9 ps, 7 endpoints of the lanes' parse loop, 21.7 ps  sign-off of full4
-                                         in all
-   hold at FF                            -16.7 ps in every mode, 7 endpoints from                sign-off of full4
-                                         ``u_line_buffer.macro_enable[0][0]`` to the ce_in pin
-                                         of line-buffer macro slot 0 half 0
-   insertion delay (limit 350 ps)        dclk 362.6 ps (373.6 ps in low), test_clk 378.4 ps,     full4
-                                         while fclk (311.0 ps) and pclk (274.1 ps) meet it
-   skew (limit 80 ps)                    dclk 104.7 ps (105.5 ps in low), test_clk 109.2 ps,     full4
-                                         fclk 90.5 ps, while pclk (52.5 ps) meets it
-   clock slew (limit 60 ps at TT)        2 of 17,049 clock pins over, 76.6 ps at the dpll leg's  sign-off of full4
-                                         flip-flops in the mux
-   slew (limit 320 ps)                   14 pins over at SS, worst 365.7 ps, 10 of them scan     sign-off of full4
-                                         inputs or scan flip-flop outputs on chain nets
-   live switching, routed delays         dclk low phase of 451 ps at SS and 472 ps at FF at the  full4
-                                         flip-flops in every high-rate cycle (469 and 484 ps at
+   insertion delay (limit 350 ps)        dclk 373.6 ps in low (348.5 ps in high), test_clk       eco8
+                                         377.4 ps, while fclk (312.2 ps) and pclk (275.1 ps)
+                                         meet it
+   skew (limit 80 ps)                    dclk 102.3 ps (105.4 ps in low), test_clk 108.5 ps,     eco8
+                                         fclk 91.6 ps, while pclk (52.5 ps) meets it
+   live switching, routed delays         dclk low phase of 451 ps at SS and 473 ps at FF at the  eco8
+                                         flip-flops in every high-rate cycle (472 and 485 ps at
                                          the mux output), against 500 ps. 100 switches a
                                          corner, with 112 frames compared and no mismatch
-   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  full4
+   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  eco8
                                          the specification excludes, ``strm_ready`` reads
-                                         unknown from 495.118 ns and ``ahb_hrdata[0]`` from
-                                         511.118 ns
+                                         unknown from 495.118 ns
+   hold at FF, smallest slack            +3.6 ps in shift, +9.4 ps in high and low; the top's    sign-off of eco8
+                                         own wires on the block's ports count against the
+                                         models' early figures
    SRAM views                            typical only, standing in at SS and FF                  every run
-   timing models, outputs                up to 1.4 ps early against the block (ahb_hrdata[12]),  hand-off of full4
+   timing models, outputs                up to 1.3 ps early against the block (ahb_hrdata[12]),  hand-off of eco8
                                          because the output tables take the load as lumped
-   timing models                         no on-chip variation, scalar setup and hold checks,     hand-off of full4
+   timing models                         no on-chip variation, scalar setup and hold checks,     hand-off of eco8
                                          port wires fitted to the sign-off driver
    ====================================  ======================================================  ===================
 
-Four rows of full2's list are met on full4. The die aspect is 2.02, hold in
-shift at SS has 13.2 ps of slack, the dclk port registers lie within 24.5 ps of
-their clock's mean arrival against the limit of 50 ps, and the hand-off
-carries the switching result.
+Release 1.0 (full4) also missed setup at SS in high (-4.9 ps), hold at FF
+(-16.7 ps), the 320 ps slew limit on 14 pins and the 60 ps clock slew on 2
+pins; eco8 meets all four. Four rows of full2's list were already met on
+full4: the die aspect is 2.02, hold in shift at SS has slack (30.3 ps on
+eco8), the dclk port registers lie within 26.2 ps of their clock's mean
+arrival against the limit of 50 ps, and the hand-off carries the switching
+result.
 
 Every figure that rests on the typical-only SRAM view is an estimate: the
 block's internal setup and hold through the macros (timed with twice the

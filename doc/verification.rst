@@ -365,26 +365,26 @@ still records how far it got. The result of both corners is written to
 phase of every measured pin, frames compared, mismatches, the leg gates'
 margins, and what was annotated).
 
-.. table:: Timed runs of full4's final netlist (100 switches in four parts, seeds 1 to 4)
+.. table:: Timed runs of eco8's final netlist, release 1.1 (100 switches in four parts, seeds 1 to 4)
 
    ======================================  ===============  ===============
    Pin or figure                           SS               FF
    ======================================  ===============  ===============
-   dclk at ``u_dclk_or/Y``, high / low     531 / 469 ps     516 / 484 ps
-   northwest flip-flop                     546 / 454 ps     527 / 473 ps
-   northeast flip-flop                     547 / 453 ps     524 / 476 ps
-   southwest flip-flop                     544 / 456 ps     526 / 474 ps
-   southeast flip-flop                     549 / 451 ps     528 / 472 ps
+   dclk at ``u_dclk_or/Y``, high / low     528 / 472 ps     515 / 485 ps
+   northwest flip-flop                     544 / 456 ps     527 / 473 ps
+   northeast flip-flop                     547 / 453 ps     523 / 477 ps
+   southwest flip-flop                     541 / 459 ps     524 / 476 ps
+   southeast flip-flop                     549 / 451 ps     527 / 473 ps
    fclk leg at ``u_fclk_gate/CLK``         1,002 / 998 ps   1,001 / 999 ps
-   dpll leg at ``u_dpll_gate/CLK``         501 / 499 ps     500 / 500 ps
-   ``u_fclk_gate`` ENA setup / hold        -5.2 / 247.9 ps  0.2 / 133.6 ps
+   dpll leg at ``u_dpll_gate/CLK``         501 / 499 ps     501 / 499 ps
+   ``u_fclk_gate`` ENA setup / hold        -5.4 / 253.0 ps  1.1 / 133.6 ps
    margin                                  (4 misses, in
                                            resets)
-   ``u_dpll_gate`` ENA setup / hold        196.4 / 94.4 ps  49.6 / 50.9 ps
-   margin
+   ``u_dpll_gate`` ENA setup / hold        190.5 / 104.2    44.1 / 60.9 ps
+   margin                                  ps
    Switches                                100              100
    Frames compared, mismatches             112, 0           112, 0
-   Run time of the four parts              2,999 s          3,086 s
+   Run time of the four parts              2,724 s          2,945 s
    Result                                  FAIL             FAIL
    ======================================  ===============  ===============
 
@@ -399,11 +399,12 @@ specification states it holds in zero-delay simulation only. Within the
 switches and resets no phase was shorter than the steady-state phases above,
 the leg gates met their enable limits outside resets, and every compared frame
 matched the reference model. At SS four resets cleared the fclk leg's enable
-up to 5.2 ps inside its setup window. The testbench counts such misses in
+up to 5.4 ps inside its setup window. The testbench counts such misses in
 resets without failing, because a reset clears the enable asynchronously, and
 every frame after those resets matched the model.
-full2's run of one part at SS had given the same phases within 2 ps (446 to
-454 ps at the flip-flops) but reached only 34 switches in 5,400 s.
+full4, before the ECO, gave the same phases within 3 ps (451 to 456 ps at the
+flip-flops at SS). full2's run of one part at SS gave 446 to 454 ps but
+reached only 34 switches in 5,400 s.
 
 The four parts of a corner ran side by side at one thread each, at about 23 ns
 of simulated time a second per part, and the preparation (SDF, clock pins,
@@ -529,12 +530,13 @@ Results
    (ECO stage)
    full4, final netlist  PASS, 273 s        PASS, 133 s        FAIL, 17 s         PASS, 145 s
    (ECO stage)
+   eco8, final netlist   PASS, 262 s        PASS, 126 s        FAIL, 16 s         PASS, 105 s
    ====================  =================  =================  =================  =================
 
 The netlist rows are for ``build/flow/results/1_2_yosys.v`` and
-``build/eco/results/6_final.v`` of full2, and the final netlist of full4 (the
-release database), where the failing start again reads ``strm_ready`` unknown
-from 495.118 ns. Run times depend on the load of the
+``build/eco/results/6_final.v`` of full2, and the final netlists of full4
+(release 1.0) and eco8 (release 1.1), where the failing start again reads
+``strm_ready`` unknown from 495.118 ns. Run times depend on the load of the
 machine; a second run of the final netlist through ``make four-state-netlist``
 took 206, 121, 19 and 110 s. Every passing start made 7,992 fclk
 checks and delivered 128 exact pixel pairs, with 9,505 pclk checks at high rate

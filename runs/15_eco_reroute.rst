@@ -90,9 +90,80 @@ the port net released while its pins move (ODB-0372 otherwise). Built before
 incremental global route now starts before any edit, as in the usual ECO
 sequence.
 
-The repair with a 15 ps hold margin found 1,046 hold endpoints and inserted
-806 hold buffers: 1,011 new cells and 2,020 nets changed, with setup +10.4 ps
-at SS and hold +15.0 ps at FF on global routes.
+The repair with a 15 ps hold margin found 1,046 hold endpoints under the
+margin and added 976 hold buffers (BUFx2, LVT), besides the 34 slew buffers,
+the 3 SLVT swaps and the leaf buffer of eco7's repair: 1,011 new cells and
+2,020 nets changed, with setup +10.4 ps at SS and hold +15.0 ps at FF on
+global routes. The stage took 60.5 minutes with a peak of 32.6 GB, and the
+routed block has 648,504 um of wire with no router violation.
+
+The leaf buffer took the synchronizer's clock pins from 79.3 ps to 9.6 ps of
+slew at TT, and the dpll leg's clock gate, which keeps the long net, from
+80.9 ps to 42.4 ps (the lighter load). The faster gate also shortened dclk's
+insertion in high by 15.6 ps.
+
+.. table:: eco7 and eco8 (sign-off runs; clock figures from ``make flow-check-clocks``, SS)
+
+   ====================================  ============  ============
+   Figure                                eco7          eco8
+   ====================================  ============  ============
+   setup SS, high / low / shift          +12.2 /       +9.1 /
+                                         +258.9 /      +256.2 /
+                                         +794.2 ps     +787.2 ps
+   hold FF, high and low / shift         +2.1 /        +9.4 /
+                                         +2.1 ps       +3.6 ps
+   hold SS                               +23.2 ps      +30.3 ps
+   slew pins over 320 ps at SS           0             0
+   clock pins over 60 ps at TT           2 (79.3 ps)   0
+   dclk insertion / skew, high           364.1 /       348.5 /
+                                         105.8 ps      102.3 ps
+   dclk insertion / skew, low            373.9 /       373.6 /
+                                         106.5 ps      105.4 ps
+   fclk insertion / skew                 311.1 /       312.2 /
+                                         90.7 ps       91.6 ps
+   test_clk insertion / skew, shift      378.7 /       377.4 /
+                                         109.4 ps      108.5 ps
+   dpll_clk insertion / skew             51.9 / 8.8    62.8 / 9.6
+   ====================================  ============  ============
+
+Sign-off and project checks on eco8
+-----------------------------------
+
+``signoff run signoff/finch_dec.toml -j 6 -D final=<eco8>/results --record``,
+with the slack, slew and clock-slew rows removed from ``signoff/pending``,
+ended::
+
+   SIGNOFF PASS finch_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 58 minutes and wrote its main figures to ``runs/signoff.csv``.
+Among the passed checks: slack in every mode and corner (setup +9.1 ps at SS
+in high, hold +3.6 ps at FF in shift, on a line-buffer macro's write-data
+input), clocks (no clock pin over 60 ps at TT, worst 47.0 ps; dclk port
+registers within 26.2 ps), electrical (worst slew 291.4 ps at SS), routing
+(648,504 um, no violation), DRC (145 of 722 windows), LVS, equivalence,
+gate-level simulation (24 of 24 items), IR drop (1.51% on VDD, 1.49% on VSS)
+and power (107.6 mW).
+
+.. table:: Project checks of ``make signoff`` on eco8
+
+   =================================  ======  ===========================================
+   Check                              Result  Figure
+   =================================  ======  ===========================================
+   ``make flow-check-clocks``         FAIL    see the table above
+   ``make check-floorplan``           pass    aspect 2.02, utilization 52.32%
+   ``make check-vt``                  pass    SLVT 8.0% (6,768 of 84,970 instances)
+   ``make scan-flush``                pass    16 chains, 1,285 cycles
+   ``make four-state-netlist``        FAIL    dpll_stopped_high only, ``strm_ready``
+                                              unknown from 495.118 ns
+   ``make switching-netlist``         FAIL    shortest dclk phase 451 ps at SS, 473 ps
+                                              at FF, 112 frames without a mismatch
+   ``make switching-netlist-zero-``   pass    100 switches, shortest phase 500 ps
+   ``delay``
+   ``make four-state``, ``make        pass    RTL, unchanged
+   switching``
+   ``make handoff``, ``make           pass    twelve worst slacks equal sign-off's,
+   handoff-check``                            model outputs up to 1.3 ps early
+   =================================  ======  ===========================================
 
 Not done
 --------

@@ -186,6 +186,15 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0
      - 11,862 (75,871 cells)
      - `Timing ECO with a full re-route: eco7 and eco8 <15_eco_reroute.rst>`_
+   * - eco8
+     - eco7 with a leaf clock buffer for the dpll synchronizer and a 15 ps hold margin; sign-off run and every project check; release 1.1
+     - high +9.1, low +256.2, shift +787.2
+     - 0
+     - +3.6 at FF in shift, +9.4 in high and low; +30.3 at SS
+     - -
+     - 0
+     - 11,927 (76,761 cells)
+     - `Timing ECO with a full re-route: eco7 and eco8 <15_eco_reroute.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2

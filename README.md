@@ -9,36 +9,33 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed floorplan of full4, the release 1.0 database (`runs/13_full4.rst`),
+*Routed floorplan of eco8, the release 1.1 database (`runs/15_eco_reroute.rst`),
 377.5 x 186.8 um. The lanes and the coefficient column stand in the west, the
 pipes between them and line-buffer column 0, the line buffer's write-data and
 read registers in the two channels, and the output FIFO and stage at the east
 edge. The dark red lines are the dclk tree's first four levels: the spine runs
 east from the mux through channels A and B. Cells are shaded by unit, the
-macros' pin edges are dark. Drawn by `flow/layout_picture.py` from the routed
-DEF.*
+macros' pin edges are dark. Drawn by `flow/layout_picture.py --levels 4` from
+the routed DEF.*
 
-**Release 1.0 is not signed off.** `make signoff` ran from a clean checkout to
-a routed database, GDS and the hand-off views (run full4, commit 108366e, with
-the clock tree of `runs/10_clock_structure.rst`), and its `signoff run` ended
-`SIGNOFF FAIL` with 24 checks passed. With the pending rows brought up to date
-from it, `signoff run --release` on the same database passed 26 checks, among
-them equivalence, crossings, gate-level simulation of the bench, LVS, DRC, IR
-drop and power, and failed only the three groups that hold the open rows.
-Every miss is a row of `signoff/pending` with its figure: the dclk and test_clk
-trees miss the insertion limit by 13 to 28 ps and, with fclk, the skew limit by
-10 to 29 ps, two clock pins in the mux miss the 60 ps clock slew, seven lane paths miss setup at SS in
-high by up to 4.9 ps, seven macro enable paths miss hold at FF by up to
-16.7 ps, fourteen pins exceed the 320 ps slew at SS, the switching run with the
-routed delays finds dclk phases under 500 ps from duty-cycle distortion, and
-the four-state check on the gate-level netlist fails in its start with
-dpll_clk stopped high, which the specification excludes. The setup, hold and
-slew misses are what the ECO stage repairs, but its routing of the changed
-nets does not yet fit in the machine's memory, so its repair is off.
+**Release 1.1 is not signed off.** Its database, eco8, is full4's routed
+database (`runs/13_full4.rst`) after the ECO stage, which now repairs setup,
+hold and slew on the extracted wires, gives the dpll leg's synchronizer a leaf
+clock buffer, and routes the whole block again. The sign-off run on eco8
+(`signoff run` in every mode) passed every check it makes, among them slack,
+clocks, electrical, equivalence, crossings, gate-level simulation, LVS, DRC, IR
+drop and power. Three of the project's own checks still fail, and each is a row
+of `signoff/pending` with its figure: the dclk, fclk and test_clk trees miss
+the 80 ps skew limit by 12 to 29 ps and dclk in low and test_clk miss the
+350 ps insertion limit by 24 and 27 ps; the switching run with the routed
+delays finds dclk low phases of 451 ps at SS against 500 ps, from duty-cycle
+distortion of the 1 GHz clock path; and the four-state check on the gate-level
+netlist fails in its start with dpll_clk stopped high, which the specification
+excludes.
 
 ## Targets and results
 
-Figures come from full4 and its sign-off run on the routed database unless the
+Figures come from eco8 and its sign-off run on the routed database unless the
 row says otherwise; `runs/signoff.csv` holds the main figures. Every figure that
 touches an SRAM macro rests on the macros' typical-only timing views and is an
 estimate.
@@ -50,48 +47,52 @@ estimate.
 | Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 75,750 placed without fill | signoff `size`, `placement` |
+| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 76,761 placed without fill | signoff `size`, `placement` |
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um | `make check-floorplan`; goal `die_area_um2` |
-| Utilization | 52% at RTL freeze | 52.21% routed (cells and taps 12,092 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
-| SLVT share | at most 25% of instances | 8.0% (6,731 of 83,959) | `make check-vt` |
-| Insertion delay | at most 350 ps each clock | dclk 362.6 ps (373.6 ps in low), fclk 311.0 ps, pclk 274.1 ps, test_clk 378.4 ps (full3, old tree: dclk 433.3 ps) | `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | dclk 104.7 ps (105.5 ps in low), fclk 90.5 ps, pclk 52.5 ps, test_clk 109.2 ps (full3: dclk 209.5 ps) | `make flow-check-clocks` |
-| Clock slew | under 60 ps at TT | 2 of 17,049 clock pins over, 76.6 ps at the dpll leg's flip-flops (full3: 271 pins) | signoff `clocks` |
-| Port registers | dclk's within 50 ps of the clock's mean | 24.5 ps at most (full3: 63.6 ps) | signoff `clocks` |
-| Hold cells | about 4,000 planned | 3,039 (1,900 at the clock-tree stage, 1,139 at global route; full3 8,160, full2 15,246) | flow logs |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 647,728 um of wire, no M8 or M9 signal wire | signoff `routing` |
+| Utilization | 52% at RTL freeze | 52.32% routed (cells and taps 12,166 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
+| SLVT share | at most 25% of instances | 8.0% (6,768 of 84,970) | `make check-vt` |
+| Insertion delay | at most 350 ps each clock | dclk 348.5 ps (373.6 ps in low), fclk 312.2 ps, pclk 275.1 ps, test_clk 377.4 ps (full4: dclk 362.6 ps; full3, old tree: 433.3 ps) | `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | dclk 102.3 ps (105.4 ps in low), fclk 91.6 ps, pclk 52.5 ps, test_clk 108.5 ps (full4: dclk 104.7 ps; full3: 209.5 ps) | `make flow-check-clocks` |
+| Clock slew | under 60 ps at TT | none of 17,049 clock pins over, worst 47.0 ps (full4: 2 pins at 76.6 ps; full3: 271 pins) | signoff `clocks` |
+| Port registers | dclk's within 50 ps of the clock's mean | 26.2 ps at most (full3: 63.6 ps) | signoff `clocks` |
+| Hold cells | about 4,000 planned | 4,015 (1,900 at the clock-tree stage, 1,139 at global route, 976 in the ECO stage; full3 8,160, full2 15,246) | flow logs |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 648,504 um of wire, no M8 or M9 signal wire | signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC clean (deck on 145 of 722 windows); LVS passes by connectivity | signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high -4.9 ps (7 lane parse-loop endpoints), low +261.0 ps, shift +794.7 ps | signoff `slack` |
-| Hold | no negative slack | FF -16.7 ps in every mode (7 macro enable endpoints); SS +13.2 ps in shift | signoff `slack` |
-| Slew | Liberty's 320 ps | 14 pins over at SS, worst 365.7 ps; none at TT or FF | signoff `electrical` |
+| Setup, SS | no negative slack | high +9.1 ps, low +256.2 ps, shift +787.2 ps (full4: high -4.9 ps) | signoff `slack` |
+| Hold | no negative slack | FF +9.4 ps in high and low, +3.6 ps in shift; SS +30.3 ps (full4: FF -16.7 ps) | signoff `slack` |
+| Slew | Liberty's 320 ps | none over, worst 291.4 ps at SS (full4: 14 pins over at SS) | signoff `electrical` |
 | Static IR drop | 3% per rail | 1.51% on VDD (10.5 mV), 1.49% on VSS, fed at the M9 straps | signoff `ir` |
 | Power | no target | 107.6 mW at the workload, 82.5 mW of it in the macros' stated figures | signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | signoff `equiv`, `gatesim` |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 451 to 456 ps at the flip-flops at SS (472 to 476 ps at FF), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 451 to 459 ps at the flip-flops at SS (473 to 477 ps at FF), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: none in three starts, `strm_ready` unknown from 495.118 ns with dpll_clk stopped high (outside the specification) | `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
-| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on full4's views: all twelve worst slacks equal sign-off's, model inputs within 0.02 ps of the block and outputs up to 1.4 ps early | `make handoff-check` |
+| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on eco8's views: all twelve worst slacks equal sign-off's, model inputs within 0.02 ps of the block and outputs up to 1.3 ps early | `make handoff-check` |
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
 sign-off timing already covers every path of the block at once.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow
-scripts and configuration are those of commit 108366e, from which `make
-signoff FLOW_THREADS=6 CORES=8` built full4 on a clean clone. The clone was
-moved on to commit 02ae59f during the run, and that commit changes only the
-timed switching scripts and the timing-model script, which the run used after
-its ECO stage. The commits after it change documents, run records and
-`signoff/pending` only.
+Release 1.1 is the commit tagged `v1.1`. Its database, eco8, is the ECO stage
+of that commit (`make flow-eco`, repair on) run on full4's routed database,
+which `make signoff FLOW_THREADS=6 CORES=8` built from a clean clone of commit
+108366e (`runs/13_full4.rst`). The RTL, constraints and every flow stage up to
+the routed database are unchanged since 108366e, so `make signoff
+FLOW_THREADS=6` on the tagged commit runs the same stages and then the ECO
+stage at its fixed eight threads. The commits after the ECO run change
+documents, run records and `signoff/pending` only.
 
 | Item | Where |
 |---|---|
-| Build and checks | `make signoff` from a clean clone (full4, `runs/13_full4.rst`); it ended `failed: signoff clocks switching-netlist four-state-netlist`, and every other project check passed (floorplan, Vt mix, scan flush, switching on the RTL and at zero delay, four-state on the RTL, hand-off views and their checks) |
-| Sign-off run | `signoff run signoff/finch_dec.toml` on full4's database: `SIGNOFF FAIL`, 24 checks passed; `signoff run --release`: `SIGNOFF FAIL`, 26 checks passed, failed slack, clocks and electrical, which hold exactly the open rows of `signoff/pending` |
-| Views | `make handoff` on full4's database: GDS, LEF, scan netlist and chain list, SPEF, SDC for each mode and corner, Liberty for high and low at SS and FF with early companions, the switching result, and a manifest with the commit and checksums; each read by `make handoff-check` |
+| Sign-off run | `signoff run signoff/finch_dec.toml` on eco8's database: `SIGNOFF PASS`, 28 checks passed (frozen, antenna, rebuilt, levels and faults do not apply); the main figures are recorded in `runs/signoff.csv` |
+| Project checks on eco8 | floorplan, Vt mix, scan flush, the four-state check on the RTL and the switching runs on the RTL and at zero delay pass; `make flow-check-clocks`, `make switching-netlist` and `make four-state-netlist` fail, each a row of `signoff/pending` (`runs/15_eco_reroute.rst`) |
+| Views | `make handoff` on eco8's database: GDS, LEF, scan netlist and chain list, SPEF, SDC for each mode and corner, Liberty for high and low at SS and FF with early companions, the switching result, and a manifest with the commit and checksums; each read by `make handoff-check` |
 | Integration notes | `doc/integration.rst` |
+
+Release 1.0 (tag `v1.0`) is full4's database without the ECO's repair. Its
+sign-off run failed slack, clocks and electrical, which 1.1 passes.
 
 RTL freeze: the RTL as of commit 8171a49. From there an RTL change needs a
 reason from a report, a review or a failing test, and the outline recorded at
@@ -121,7 +122,7 @@ tool. `build/` may be a link to a cache folder.
 | `make bench` | runs the bench on the RTL through `signoff` |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | the flow to the routed database and GDS under `build/flow` |
-| `make flow-eco` | the ECO stage on the routed database, with its final report and GDS, under `build/eco` (`ECO_REPAIR=1` also repairs timing) |
+| `make flow-eco` | the ECO stage on the routed database: setup, hold and slew repair, the whole block routed again, its final report and GDS, under `build/eco` (`ECO_REPAIR=0` passes the database through) |
 | `make handoff` | the hand-off views under `build/handoff`: GDS, LEF, Liberty for each functional mode at SS and FF with early companions, netlist, SPEF, SDC for each mode and corner, the switching result, and a manifest |
 | `make handoff-check` | each view read where integration reads it, and compared with the others and with the sign-off run |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` in every mode and every project check; fails at the end if anything failed |
@@ -159,34 +160,34 @@ holds the placed design to the floorplan rules.
 ## Open work
 
 Each layout item is also a row of `signoff/pending`, with its figure. full2,
-full3 and full4 are the three routed attempts at closure.
+full3 and full4 are the three routed attempts at closure, and eco8 is full4
+after the ECO stage.
 
 - Clock trees: the new structure (`runs/10_clock_structure.rst`) took dclk
-  from 433 and 210 ps (full3) to 363 and 105 ps routed, clock slew misses from
-  271 pins to 2, and port skew within its limit. The port net to the mux
-  (59 ps against a budget of 30), the mux's position west of the sinks' middle
-  and the chained spine are the causes left (design review rows 28, 29 and
-  31). Extraction added 12 to 16 ps of skew over the global-route estimate.
-- Setup, hold and slew: full4 misses setup by 4.9 ps on seven lane paths at
-  SS, hold by 16.7 ps on seven paths into a line-buffer macro at FF (its
-  register and the macro hang on opposite spine stops), and the slew limit on
-  fourteen pins, mostly scan chain nets. The ECO stage repaired such misses on
-  full2 and full3 within three minutes, but the detailed routing of the
-  changed nets, with every other net's wires kept, grew past 32 GB within the
-  first fifth of its first pass, so its repair stays off
-  (`runs/09_timing_eco.rst`).
+  from 433 and 210 ps (full3) to 349 and 102 ps in high in eco8, where the
+  synchronizer's leaf buffer sped up the dpll leg's gate; in low dclk is still
+  374 and 105 ps, fclk's skew 92 ps and test_clk 377 and 109 ps. The port net
+  to the mux (59 ps against a budget of 30), the mux's position west of the
+  sinks' middle and the chained spine are the causes left (design review rows
+  28, 29 and 31).
 - Live switching with the routed delays fails the 500 ps phase limit by
   duty-cycle distortion of the 1 GHz clock path, not at a switch. Half of it
   is the OR3x4 output gate of the mux. A NOR3 with an inverter would raise the
-  shortest phase from 449 to about 484 ps, and no real structure holds both
-  phases at 500 ps at every flip-flop and both corners
-  (`runs/12_duty_cycle.rst`, design review row 23).
+  shortest phase to about 484 ps, and no real structure holds both phases at
+  500 ps at every flip-flop and both corners (`runs/12_duty_cycle.rst`,
+  design review row 23).
 - The four-state check on the gate-level netlist fails in the start with
   dpll_clk stopped high: the dpll leg's clock-gate latch never opens, so dclk
   and then `strm_ready` are unknown. The specification requires the display
   PLL to stop low, so the start lies outside it; it stays in the check as a
   miss (`doc/verification.rst`, Four-state check).
-- The timing models' outputs are up to 1.4 ps early against the block,
+- The fclk leg's clock-gate enable misses its setup window by 5.4 ps at SS in
+  four resets of the timed switching run (counted, not a failure of the run's
+  output).
+- The ECO stage's delay-cell step for hold endpoints that the repair leaves
+  calls `insert_buffer -location`, whose legalization crashed on the leaf
+  buffer; the repair has never left such an endpoint, so the step has not run.
+- The timing models' outputs are up to 1.3 ps early against the block,
   because `write_timing_model` takes the output load as lumped
   (`doc/integration.rst`).
 - The scan chains' lengths follow the trees' sizes: the pclk tree has one
