@@ -72,7 +72,8 @@ dclk phase 449 ps at SS, 471 ps at FF, 112 frames without a mismatch).
 eco8
 ----
 
-eco8 adds two changes to eco7:
+eco8 ran ``make flow-eco ECO_REPAIR=1`` at commit 62a2fcc on full4's database,
+with two changes to eco7:
 
 - A leaf buffer (BUFx2, SLVT) beside the dpll leg's two synchronizer
   flip-flops, which drives only their clock pins, so that the 91 um net from
@@ -80,7 +81,7 @@ eco8 adds two changes to eco7:
   register clock pins.
 - A hold margin of 15 ps in place of 10.
 
-Four starts stopped before routing and were fixed in turn: ``insert_buffer``
+Five starts stopped before routing and were fixed in turn: ``insert_buffer``
 refused the two corners' copies of the cell (STA-0116), then the held clock
 net (ODB-1202, since the clock-tree stage sets every clock net dont_touch),
 then crashed in its own legalization (signal 8 in
@@ -91,16 +92,18 @@ incremental global route now starts before any edit, as in the usual ECO
 sequence.
 
 The repair with a 15 ps hold margin found 1,046 hold endpoints under the
-margin and added 976 hold buffers (BUFx2, LVT), besides the 34 slew buffers,
-the 3 SLVT swaps and the leaf buffer of eco7's repair: 1,011 new cells and
+margin and added 976 hold buffers (BUFx2, LVT), besides the leaf buffer and
+the 34 slew buffers and 3 SLVT swaps that eco7's repair also made: 1,011 new cells and
 2,020 nets changed, with setup +10.4 ps at SS and hold +15.0 ps at FF on
 global routes. The stage took 60.5 minutes with a peak of 32.6 GB, and the
 routed block has 648,504 um of wire with no router violation.
 
 The leaf buffer took the synchronizer's clock pins from 79.3 ps to 9.6 ps of
-slew at TT, and the dpll leg's clock gate, which keeps the long net, from
-80.9 ps to 42.4 ps (the lighter load). The faster gate also shortened dclk's
-insertion in high by 15.6 ps.
+slew at TT (OpenSTA on each database's extracted wires), and the dpll leg's
+clock gate, which keeps the long net, from 80.9 ps to 42.4 ps, since the net
+now carries a lighter load. The faster gate shortened dclk's insertion in high,
+which runs through the dpll leg, by 15.6 ps; in low dclk runs through the fclk
+leg and did not change.
 
 .. table:: eco7 and eco8 (sign-off runs; clock figures from ``make flow-check-clocks``, SS)
 
@@ -173,3 +176,9 @@ Not done
   buffer. The repair has never left such an endpoint, so the step has not run.
 - The windowed routing of record 09 is not used; its patch stays in
   ``patches/``.
+- ``make signoff`` was not run again from a clean checkout. eco7 and eco8
+  started from full4's routed database, whose stages the ECO commits do not
+  change, so a clean run at ``FLOW_THREADS=6`` should rebuild full4 and then
+  eco8, but that has not been shown.
+- The hold margin of 15 ps cost 889 more hold buffers than eco7's 10 ps and
+  gained 1.5 ps at FF in shift and 7.3 ps in high and low.

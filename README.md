@@ -76,13 +76,15 @@ sign-off timing already covers every path of the block at once.
 ## Release 1.1
 
 Release 1.1 is the commit tagged `v1.1`. Its database, eco8, is the ECO stage
-of that commit (`make flow-eco`, repair on) run on full4's routed database,
-which `make signoff FLOW_THREADS=6 CORES=8` built from a clean clone of commit
-108366e (`runs/13_full4.rst`). The RTL, constraints and every flow stage up to
-the routed database are unchanged since 108366e, so `make signoff
-FLOW_THREADS=6` on the tagged commit runs the same stages and then the ECO
-stage at its fixed eight threads. The commits after the ECO run change
-documents, run records and `signoff/pending` only.
+(`make flow-eco ECO_REPAIR=1` at commit 62a2fcc, whose scripts equal the tag's
+but for that default)
+run on full4's routed database, which `make signoff FLOW_THREADS=6 CORES=8`
+built from a clean clone of commit 108366e (`runs/13_full4.rst`). The RTL,
+constraints and every flow stage up to the routed database are unchanged since
+108366e, so `make signoff FLOW_THREADS=6` on the tagged commit should run the
+same stages and then the ECO stage at its fixed eight threads; that whole run
+from a clean checkout has not been made yet. The commits after the ECO run
+change documents, run records and `signoff/pending` only.
 
 | Item | Where |
 |---|---|
