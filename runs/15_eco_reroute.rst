@@ -139,6 +139,9 @@ ended::
    SIGNOFF PASS finch_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The run took 58 minutes and wrote its main figures to ``runs/signoff.csv``.
+The release run on the same database (``signoff run --release -j 8``, 39
+minutes) then ended ``SIGNOFF PASS finch_dec: 29 passed``, the record check
+among them.
 Among the passed checks: slack in every mode and corner (setup +9.1 ps at SS
 in high, hold +3.6 ps at FF in shift, on a line-buffer macro's write-data
 input), clocks (no clock pin over 60 ps at TT, worst 47.0 ps; dclk port

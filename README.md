@@ -89,6 +89,7 @@ change documents, run records and `signoff/pending` only.
 | Item | Where |
 |---|---|
 | Sign-off run | `signoff run signoff/finch_dec.toml` on eco8's database: `SIGNOFF PASS`, 28 checks passed (frozen, antenna, rebuilt, levels and faults do not apply); the main figures are recorded in `runs/signoff.csv` |
+| Release run | `signoff run signoff/finch_dec.toml --release` on eco8's database: `SIGNOFF PASS`, 29 checks passed, the record check among them |
 | Project checks on eco8 | floorplan, Vt mix, scan flush, the four-state check on the RTL and the switching runs on the RTL and at zero delay pass; `make flow-check-clocks`, `make switching-netlist` and `make four-state-netlist` fail, each a row of `signoff/pending` (`runs/15_eco_reroute.rst`) |
 | Views | `make handoff` on eco8's database: GDS, LEF, scan netlist and chain list, SPEF, SDC for each mode and corner, Liberty for high and low at SS and FF with early companions, the switching result, and a manifest with the commit and checksums; each read by `make handoff-check` |
 | Integration notes | `doc/integration.rst` |
