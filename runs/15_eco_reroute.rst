@@ -163,12 +163,10 @@ and power (107.6 mW).
                                               unknown from 495.118 ns
    ``make switching-netlist``         FAIL    shortest dclk phase 451 ps at SS, 473 ps
                                               at FF, 112 frames without a mismatch
-   ``make switching-netlist-zero-``   pass    100 switches, shortest phase 500 ps
-   ``delay``
-   ``make four-state``, ``make        pass    RTL, unchanged
-   switching``
-   ``make handoff``, ``make           pass    twelve worst slacks equal sign-off's,
-   handoff-check``                            model outputs up to 1.3 ps early
+   switching-netlist-zero-delay       pass    100 switches, shortest phase 500 ps
+   four-state and switching (RTL)     pass    RTL unchanged
+   handoff and handoff-check          pass    twelve worst slacks equal sign-off's,
+                                              model outputs up to 1.3 ps early
    =================================  ======  ===========================================
 
 Not done
