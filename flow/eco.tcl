@@ -82,6 +82,39 @@ proc net_pin_map {block} {
   return $map
 }
 
+# Cell in front of some input pins of one net
+# The cell is made in the database and left where its loads are, for the detailed placement below to legalize.
+# insert_buffer stops with signal 8 in its own legalization on this database (Opendp::pointOffMacro).
+proc insert_cell_before {block master inst_name net_name iterms} {
+  if {"NULL" in $iterms} {
+    error "ECO: a load pin of $inst_name is not in the database"
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  if {$inst == "NULL" || $net == "NULL"} {
+    error "ECO: $inst_name or $net_name exists already"
+  }
+  set source_net [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set location [[$iterm getInst] getLocation]
+    set x [expr {$x + [lindex $location 0] / [llength $iterms]}]
+    set y [expr {$y + [lindex $location 1] / [llength $iterms]}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] == "SIGNAL"} {
+      $iterm connect [expr {[$mterm getIoType] == "INPUT" ? $source_net : $net}]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc cell_map {block} {
   set map [dict create]
   foreach inst [$block getInsts] {
@@ -106,40 +139,21 @@ if {!$repair} {
   # Leaf buffer for the dpll leg's synchronizer
   # The two synchronizer flip-flops of the dpll leg hang on the 91 um net from the dpll_clk port buffer with the leg's
   # clock gate, and their clock pins see 79 ps of slew at TT against 60 (eco7). A buffer beside them drives only
-  # their clock pins, so the long net ends on its input. The buffer is made in the database, since insert_buffer
-  # crashed in its legalization (signal 8). The clock-tree stage holds every clock net (dont_touch), so the port net
-  # is released while its pins move.
+  # their clock pins, so the long net ends on its input. The clock-tree stage holds every clock net (dont_touch), so
+  # the port net is released while its pins move.
   if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_PINS]} {
-    set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_CELL)]
-    set leaf_inst [odb::dbInst_create $block $master eco_clock_leaf]
-    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net]
-    $leaf_net setSigType CLOCK
     set source_net [[$block findITerm [lindex $::env(ECO_CLOCK_LEAF_PINS) 0]] getNet]
     $source_net setDoNotTouch 0
-    set x 0
-    set y 0
-    foreach name $::env(ECO_CLOCK_LEAF_PINS) {
-      set iterm [$block findITerm $name]
-      set location [[$iterm getInst] getLocation]
-      set x [expr {$x + [lindex $location 0] / [llength $::env(ECO_CLOCK_LEAF_PINS)]}]
-      set y [expr {$y + [lindex $location 1] / [llength $::env(ECO_CLOCK_LEAF_PINS)]}]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    foreach iterm [$leaf_inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] == "SIGNAL"} {
-        $iterm connect [expr {[$mterm getIoType] == "INPUT" ? $source_net : $leaf_net}]
-      }
-    }
-    $leaf_inst setLocation $x $y
-    $leaf_inst setPlacementStatus PLACED
+    set leaf_inst [insert_cell_before $block [[ord::get_db] findMaster $::env(ECO_CLOCK_LEAF_CELL)] eco_clock_leaf \
+      eco_clock_leaf_net [lmap name $::env(ECO_CLOCK_LEAF_PINS) {$block findITerm $name}]]
+    set leaf_net [$block findNet eco_clock_leaf_net]
+    $leaf_net setSigType CLOCK
     $source_net setDoNotTouch 1
     $leaf_net setDoNotTouch 1
     set dbu [$block getDbUnitsPerMicron]
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    utl::report "ECO: clock leaf buffer at ($x, $y) um for [llength $::env(ECO_CLOCK_LEAF_PINS)] clock pins"
+    lassign [$leaf_inst getLocation] x y
+    utl::report [format "ECO: clock leaf buffer at (%.3f, %.3f) um for %d clock pins" [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}] [llength $::env(ECO_CLOCK_LEAF_PINS)]]
   }
 
   # Repair
@@ -152,10 +166,11 @@ if {!$repair} {
   # Hold endpoints left by the repair
   # repair_timing can give up on a few endpoints (RSZ-0064) whose drivers it cannot buffer. Those get a delay cell
   # in front of the endpoint itself, where the setup slack allows it.
-  set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+  set hold_cell [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
   set hold_cells 0
   for {set round 1} {$round <= 3} {incr round} {
-    set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$::env(ECO_HOLD_CELL_SLACK) * 1e-12}]]
     if {[llength $ends] == 0} {
       break
     }
@@ -168,12 +183,7 @@ if {!$repair} {
       if {[llength $setup] && [[lindex $setup 0] slack] < $::env(ECO_HOLD_CELL_SETUP) * 1e-12} {
         continue
       }
-      set name [get_full_name $pin]
-      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-      set dbu [$block getDbUnitsPerMicron]
-      log_cmd insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] \
-        -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-        -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+      insert_cell_before $block $hold_cell eco_hold_$hold_cells eco_hold_net_$hold_cells [list [sta::sta_to_db_pin $pin]]
       incr hold_cells
     }
   }

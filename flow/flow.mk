@@ -64,6 +64,8 @@ ECO_HOLD_MARGIN ?= 15
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_L
 ECO_HOLD_CELL_SETUP ?= 100
+# Hold slack in ps below which an endpoint left by the repair gets a delay cell
+ECO_HOLD_CELL_SLACK ?= 0
 # Clock pins that get a leaf buffer of their own before the repair
 ECO_CLOCK_LEAF_PINS ?= u_clock_mux.u_dpll_sync_a/CLK u_clock_mux.u_dpll_sync_b/CLK
 ECO_CLOCK_LEAF_CELL ?= BUFx2_ASAP7_75t_SL
@@ -95,6 +97,7 @@ flow-eco:
 	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
 	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELL_SETUP=$(ECO_HOLD_CELL_SETUP) \
+	  ECO_HOLD_CELL_SLACK=$(ECO_HOLD_CELL_SLACK) \
 	  ECO_CLOCK_LEAF_PINS="$(ECO_CLOCK_LEAF_PINS)" ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) \
 	  ECO_REPAIR=$(ECO_REPAIR) LD_PRELOAD=$(ECO_PRELOAD) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
