@@ -104,6 +104,19 @@ flow-eco:
 	cp $(ECO_BUILD)/results/6_1_fill.sdc $(ECO_BUILD)/results/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory flow-eco-report
+	$(MAKE) --no-print-directory flow-eco-vt
+
+# Setup paths that the route left under the margin get SLVT cells of the same footprint, on the extracted wires.
+# The final report then extracts the result again.
+ECO_VT_SETUP_MARGIN ?= 5
+ECO_VT_HOLD_FLOOR ?= 0
+
+.PHONY: flow-eco-vt
+flow-eco-vt:
+	ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR) \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt
+	$(ORFS_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory flow-eco-report
 
 # Slack before and after the ECO in each sign-off mode and corner, from each database's own extracted SPEF
 .PHONY: flow-eco-report

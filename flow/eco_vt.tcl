@@ -1,0 +1,103 @@
+# finch_dec setup repair by Vt swap on the routed and extracted ECO database
+
+# The ECO stage routes the whole block again, and the route can come out slower than the repair's estimate on the
+# old guides (clean8: +19.8 ps estimated, -8.8 ps extracted, on two fanout-80 nets of a lane's parse loop). An LVT
+# cell and its SLVT twin share one footprint and pin layout, so swapping cells on the failing paths changes no
+# placement and no wire, and the extracted parasitics stay valid.
+set vt_start [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/6_final.odb
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend slacks [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  }
+  return $slacks
+}
+
+proc report_slacks {label} {
+  set text {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    lappend text [format "%s setup %.1f ps, hold %.1f ps" $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  utl::report "ECO Vt $label, flow constraints: [join $text {; }],\
+    [sta::endpoint_violation_count max] setup endpoints violated"
+}
+
+report_slacks before
+set holds_before [lmap {setup hold} [worst_slacks] {set hold}]
+
+# Swaps
+# Each round takes the paths under the margin and swaps every LVT logic cell on them that has an SLVT twin. Clock
+# cells, flip-flops, latches and clock gates keep their masters, so the trees and the hold repair stay as built.
+set margin [expr {$::env(ECO_VT_SETUP_MARGIN) * 1e-12}]
+set swaps {}
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm == "NULL" || [$iterm getIoType] != "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      set net [$iterm getNet]
+      if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]
+          || ($net != "NULL" && [$net getSigType] == "CLOCK") || [$inst isDoNotTouch]} {
+        continue
+      }
+      set twin [$db findMaster [regsub {_L$} $name _SL]]
+      if {$twin == "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      dict set swaps [$inst getName] [list $name [$twin getName]]
+      incr round_swaps
+    }
+  }
+  report_slacks "round $round, $round_swaps cells swapped"
+  if {$round_swaps == 0} {
+    break
+  }
+}
+
+# Hold
+# A faster cell shortens the early paths through it as well. The swaps stay only if the worst hold slack at each
+# corner keeps the floor or, where the flow constraints already read it lower, does not fall. Otherwise the stage
+# stops and the database is not written.
+foreach {setup hold} [worst_slacks] before $holds_before {
+  if {$hold < min($before, $::env(ECO_VT_HOLD_FLOOR)) - 0.05} {
+    error [format "ECO Vt: hold %.1f ps after %d swaps (%.1f ps before), under the floor of %s ps" $hold \
+      [dict size $swaps] $before $::env(ECO_VT_HOLD_FLOOR)]
+  }
+}
+
+set file [open $::env(REPORTS_DIR)/7_eco_vt_swaps.txt w]
+dict for {name masters} $swaps {
+  puts $file "$name [join $masters { -> }]"
+}
+close $file
+report_slacks after
+utl::report "ECO Vt: [dict size $swaps] cells swapped to SLVT,\
+  [format %.1f [expr {([clock seconds] - $vt_start) / 60.0}]] min"
+if {[dict size $swaps] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
