@@ -170,7 +170,7 @@ if {!$repair} {
   set hold_cells 0
   for {set round 1} {$round <= 3} {incr round} {
     set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$::env(ECO_HOLD_CELL_SLACK) * 1e-12}]]
+      -slack_max $::env(ECO_HOLD_CELL_SLACK)]
     if {[llength $ends] == 0} {
       break
     }

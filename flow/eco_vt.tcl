@@ -41,12 +41,13 @@ report_slacks before
 set holds_before [lmap {setup hold} [worst_slacks] {set hold}]
 
 # Swaps
+# find_timing_paths takes its slack bound in the constraints' unit (ps), while a path's slack reads in seconds.
 # Each round takes the paths under the margin and swaps every LVT logic cell on them that has an SLVT twin. Clock
 # cells, flip-flops, latches and clock gates keep their masters, so the trees and the hold repair stay as built.
-set margin [expr {$::env(ECO_VT_SETUP_MARGIN) * 1e-12}]
 set swaps {}
 for {set round 1} {$round <= 10} {incr round} {
-  set paths [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+  set paths [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_VT_SETUP_MARGIN)]
   if {[llength $paths] == 0} {
     break
   }
