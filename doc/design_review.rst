@@ -273,8 +273,13 @@ a reviewer given only the statement of work and those sections.
        the router's first pass on full3, so after the repair the whole block
        is routed again from its guides, in about an hour at 32.6 GB. On
        full4's database (eco8) sign-off then passed setup (+9.1 ps), hold
-       (+3.6 ps at FF) and slew.
-     - runs records 09, 13 and 15; sign-off run of eco8
+       (+3.6 ps at FF) and slew. The rebuild from a clean checkout (clean8)
+       showed that the re-route can come out slower than the repair's
+       estimate (-8.8 ps at SS after +19.8 ps estimated), so a last stage
+       swaps LVT cells on paths under 5 ps for their SLVT twins, which moves
+       no cell and no wire, and extracts again (clean8w: +19.2 ps on the
+       flow constraints).
+     - runs records 09, 13, 15 and 16; sign-off runs of eco8 and clean8w
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and

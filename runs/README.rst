@@ -195,6 +195,24 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0
      - 11,927 (76,761 cells)
      - `Timing ECO with a full re-route: eco7 and eco8 <15_eco_reroute.rst>`_
+   * - clean8
+     - ``make signoff`` from a clean checkout of release 1.1's stages (ECO at 1bc900a): flow, ECO stage, sign-off run ``SIGNOFF FAIL`` on slack; clocks, floorplan, Vt and scan checks
+     - high -8.8 (15 endpoints), low +257.7, shift +788.4
+     - -63.4 (high)
+     - +3.5 at FF in shift, +5.8 in high and low; +29.8 at SS
+     - 0 (flow's global route)
+     - 0
+     - 11,925 (76,737 cells)
+     - `Rebuild from a clean checkout, and a Vt-swap stage <16_clean_rebuild.rst>`_
+   * - clean8w
+     - clean8's ECO database after the Vt-swap stage (``make flow-eco-vt`` at b8efb7c); sign-off run and every project check
+     - high +19.2, low +257.7, shift +788.4
+     - 0
+     - +3.5 at FF in shift, +5.8 in high and low; +29.8 at SS
+     - -
+     - 0
+     - 11,925 (76,737 cells)
+     - `Rebuild from a clean checkout, and a Vt-swap stage <16_clean_rebuild.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2

@@ -33,6 +33,17 @@ distortion of the 1 GHz clock path; and the four-state check on the gate-level
 netlist fails in its start with dpll_clk stopped high, which the specification
 excludes.
 
+`make signoff` from a clean checkout (clean8, `runs/16_clean_rebuild.rst`)
+rebuilt full4's cells and connections exactly up to global routing, but the
+detailed router is not repeatable, and after the ECO's re-route a lane's
+parse loop missed setup by 8.8 ps (`SIGNOFF FAIL` on slack alone). The ECO
+now ends with a stage that swaps LVT cells on such paths for their SLVT twins
+on the extracted database. clean8w is clean8's ECO database after that stage,
+run by `make flow-eco-vt`. Its sign-off run gives `SIGNOFF PASS` (28 checks
+passed, setup +19.2 ps at SS in high, hold +3.5 ps at FF in shift), and the
+same three project checks fail as on eco8. One `make signoff` that runs all
+of these stages in one go has not been made.
+
 ## Targets and results
 
 Figures come from eco8 and its sign-off run on the routed database unless the
@@ -81,10 +92,11 @@ but for that default)
 run on full4's routed database, which `make signoff FLOW_THREADS=6 CORES=8`
 built from a clean clone of commit 108366e (`runs/13_full4.rst`). The RTL,
 constraints and every flow stage up to the routed database are unchanged since
-108366e, so `make signoff FLOW_THREADS=6` on the tagged commit should run the
-same stages and then the ECO stage at its fixed eight threads; that whole run
-from a clean checkout has not been made yet. The commits after the ECO run
-change documents, run records and `signoff/pending` only.
+108366e. The commits after the ECO run up to the tag change documents, run
+records and `signoff/pending` only. A later run of `make signoff` from a clean
+checkout of these stages (clean8) did not give eco8 again, because the
+detailed router is not repeatable, and it missed setup after the ECO; the Vt
+stage added since closes it on that database (clean8w, `runs/16_clean_rebuild.rst`).
 
 | Item | Where |
 |---|---|
@@ -187,9 +199,18 @@ after the ECO stage.
 - The fclk leg's clock-gate enable misses its setup window by 5.4 ps at SS in
   four resets of the timed switching run (counted, not a failure of the run's
   output).
+- The detailed route differs from run to run at the same thread count, and
+  the lane parse loop's two placement buffers of fanout 77 and 84 make its
+  setup slack depend on it (clean8: 32 ps slower across the two nets than
+  eco8).
+  The Vt stage closes that on the routed database; buffering those nets into
+  trees at placement would remove the cause, and has not been tried.
+- A second ECO round on the ECO's own database stops in `repair_design` with
+  RSZ-0074 (a net whose stored global route reaches one of its two pins).
 - The ECO stage's delay-cell step for hold endpoints that the repair leaves
-  calls `insert_buffer -location`, whose legalization crashed on the leaf
-  buffer; the repair has never left such an endpoint, so the step has not run.
+  has acted only in a probe on eco8's database, up to detailed placement
+  (`runs/16_clean_rebuild.rst`). No full ECO run has left such an endpoint, so
+  no delay cell has been routed or signed off.
 - The timing models' outputs are up to 1.3 ps early against the block,
   because `write_timing_model` takes the output load as lumped
   (`doc/integration.rst`).
