@@ -278,8 +278,11 @@ a reviewer given only the statement of work and those sections.
        estimate (-8.8 ps at SS after +19.8 ps estimated), so a last stage
        swaps LVT cells on paths under 5 ps for their SLVT twins, which moves
        no cell and no wire, and extracts again (clean8w: +19.2 ps on the
-       flow constraints).
-     - runs records 09, 13, 15 and 16; sign-off runs of eco8 and clean8w
+       flow constraints). One ``make signoff`` from a clean checkout ran
+       every stage in one go (clean9) and its sign-off run passed, setup
+       +19.2 ps at SS.
+     - runs records 09, 13, 15, 16 and 17; sign-off runs of eco8, clean8w
+       and clean9
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and

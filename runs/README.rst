@@ -213,6 +213,15 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0
      - 11,925 (76,737 cells)
      - `Rebuild from a clean checkout, and a Vt-swap stage <16_clean_rebuild.rst>`_
+   * - clean9
+     - ``make signoff FLOW_THREADS=6 CORES=8`` from a clean checkout of fc4c472: flow, ECO and Vt stages, sign-off run ``SIGNOFF PASS`` (28 checks), every project check; ``--record`` and ``--release`` runs on its database
+     - high +19.2, low +257.7, shift +788.4
+     - 0
+     - +3.5 at FF in shift, +5.8 in high and low; +29.8 at SS
+     - 0 (flow's global route)
+     - 0
+     - 11,925 (76,737 cells)
+     - `One make signoff from a clean checkout, every stage: clean9 <17_clean_signoff.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2

@@ -9,8 +9,8 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed floorplan of eco8, the release 1.1 database (`runs/15_eco_reroute.rst`),
-377.5 x 186.8 um. The lanes and the coefficient column stand in the west, the
+*Routed floorplan of clean9, the head's `make signoff` from a clean checkout
+(`runs/17_clean_signoff.rst`), 377.5 x 186.8 um. The lanes and the coefficient column stand in the west, the
 pipes between them and line-buffer column 0, the line buffer's write-data and
 read registers in the two channels, and the output FIFO and stage at the east
 edge. The dark red lines are the dclk tree's first four levels: the spine runs
@@ -18,36 +18,34 @@ east from the mux through channels A and B. Cells are shaded by unit, the
 macros' pin edges are dark. Drawn by `flow/layout_picture.py --levels 4` from
 the routed DEF.*
 
-**Release 1.1 is not signed off.** Its database, eco8, is full4's routed
-database (`runs/13_full4.rst`) after the ECO stage, which now repairs setup,
-hold and slew on the extracted wires, gives the dpll leg's synchronizer a leaf
-clock buffer, and routes the whole block again. The sign-off run on eco8
-(`signoff run` in every mode) passed every check it makes, among them slack,
-clocks, electrical, equivalence, crossings, gate-level simulation, LVS, DRC, IR
-drop and power. Three of the project's own checks still fail, and each is a row
-of `signoff/pending` with its figure: the dclk, fclk and test_clk trees miss
-the 80 ps skew limit by 12 to 29 ps and dclk in low and test_clk miss the
-350 ps insertion limit by 24 and 27 ps; the switching run with the routed
-delays finds dclk low phases of 451 ps at SS against 500 ps, from duty-cycle
-distortion of the 1 GHz clock path; and the four-state check on the gate-level
-netlist fails in its start with dpll_clk stopped high, which the specification
-excludes.
+**Finch-DEC is not signed off.** `make signoff FLOW_THREADS=6 CORES=8` from a
+clean checkout of commit fc4c472 (run clean9, `runs/17_clean_signoff.rst`)
+builds the block through the flow, the ECO stage and the Vt stage in one go,
+and its sign-off run (`signoff run` in every mode) gives `SIGNOFF PASS`: 28
+checks passed, among them slack, clocks, electrical, equivalence, crossings,
+gate-level simulation, LVS, DRC, IR drop and power. Three of the project's own
+checks still fail, and each is a row of `signoff/pending` with its figure: the
+dclk, fclk and test_clk trees miss the 80 ps skew limit by 11 to 30 ps, and
+dclk in low and test_clk miss the 350 ps insertion limit by 25 and 29 ps; the
+switching run with the routed delays finds dclk low phases of 454 ps at SS
+on clean8w (451 ps on eco8) against 500 ps, from duty-cycle distortion of the 1 GHz clock path; and the
+four-state check on the gate-level netlist fails in its start with dpll_clk
+stopped high, which the specification excludes.
 
-`make signoff` from a clean checkout (clean8, `runs/16_clean_rebuild.rst`)
-rebuilt full4's cells and connections exactly up to global routing, but the
-detailed router is not repeatable, and after the ECO's re-route a lane's
-parse loop missed setup by 8.8 ps (`SIGNOFF FAIL` on slack alone). The ECO
-now ends with a stage that swaps LVT cells on such paths for their SLVT twins
-on the extracted database. clean8w is clean8's ECO database after that stage,
-run by `make flow-eco-vt`. Its sign-off run gives `SIGNOFF PASS` (28 checks
-passed, setup +19.2 ps at SS in high, hold +3.5 ps at FF in shift), and the
-same three project checks fail as on eco8. One `make signoff` that runs all
-of these stages in one go has not been made.
+Release 1.1 (eco8, below) came from the same flow stages, whose results
+matched clean8's up to global routing, and fails the same three project
+checks. clean9's detailed
+route repeated clean8's (`runs/16_clean_rebuild.rst`) in every figure
+compared, where full4's had differed, and after the ECO's re-route a lane's
+parse loop missed setup by 8.8 ps until the Vt stage swapped 39 cells on it
+(+19.2 ps).
 
 ## Targets and results
 
-Figures come from eco8 and its sign-off run on the routed database unless the
-row says otherwise; `runs/signoff.csv` holds the main figures. Every figure that
+Figures come from clean9 (commit fc4c472), its sign-off run and the project
+checks that `make signoff` ran on its routed database, unless the row says
+otherwise; `runs/signoff.csv` holds the main figures, written by a second
+sign-off run on the same database with `--record`. Every figure that
 touches an SRAM macro rests on the macros' typical-only timing views and is an
 estimate.
 
@@ -58,20 +56,20 @@ estimate.
 | Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 76,761 placed without fill | signoff `size`, `placement` |
+| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 76,737 placed without fill and taps | signoff `size`, `placement` |
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um | `make check-floorplan`; goal `die_area_um2` |
-| Utilization | 52% at RTL freeze | 52.32% routed (cells and taps 12,166 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
-| SLVT share | at most 25% of instances | 8.0% (6,768 of 84,970) | `make check-vt` |
-| Insertion delay | at most 350 ps each clock | dclk 348.5 ps (373.6 ps in low), fclk 312.2 ps, pclk 275.1 ps, test_clk 377.4 ps (full4: dclk 362.6 ps; full3, old tree: 433.3 ps) | `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | dclk 102.3 ps (105.4 ps in low), fclk 91.6 ps, pclk 52.5 ps, test_clk 108.5 ps (full4: dclk 104.7 ps; full3: 209.5 ps) | `make flow-check-clocks` |
-| Clock slew | under 60 ps at TT | none of 17,049 clock pins over, worst 47.0 ps (full4: 2 pins at 76.6 ps; full3: 271 pins) | signoff `clocks` |
-| Port registers | dclk's within 50 ps of the clock's mean | 26.2 ps at most (full3: 63.6 ps) | signoff `clocks` |
-| Hold cells | about 4,000 planned | 4,015 (1,900 at the clock-tree stage, 1,139 at global route, 976 in the ECO stage; full3 8,160, full2 15,246) | flow logs |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 648,504 um of wire, no M8 or M9 signal wire | signoff `routing` |
+| Utilization | 52% at RTL freeze | 52.32% routed (cells and taps 12,164 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
+| SLVT share | at most 25% of instances | 8.0% (6,801 of 84,946) | `make check-vt` |
+| Insertion delay | at most 350 ps each clock | dclk 350.0 ps (374.5 ps in low), fclk 311.2 ps, pclk 275.9 ps, test_clk 378.7 ps (eco8: dclk 348.5 ps; full4: 362.6 ps; full3, old tree: 433.3 ps) | `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | dclk 103.6 ps (106.7 ps in low), fclk 90.8 ps, pclk 54.1 ps, test_clk 110.0 ps (eco8: dclk 102.3 ps; full4: 104.7 ps; full3: 209.5 ps) | `make flow-check-clocks` |
+| Clock slew | under 60 ps at TT | none of 17,049 clock pins over, worst 47.9 ps (full4: 2 pins at 76.6 ps; full3: 271 pins) | signoff `clocks` |
+| Port registers | dclk's within 50 ps of the clock's mean | 25.8 ps at most (full3: 63.6 ps) | signoff `clocks` |
+| Hold cells | about 4,000 planned | 3,874 (1,900 at the clock-tree stage, 1,139 at global route, 835 of the ECO stage's 987 new cells; full3 8,160, full2 15,246) | flow and ECO logs |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 648,398 um of wire, no M8 or M9 signal wire | signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC clean (deck on 145 of 722 windows); LVS passes by connectivity | signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high +9.1 ps, low +256.2 ps, shift +787.2 ps (full4: high -4.9 ps) | signoff `slack` |
-| Hold | no negative slack | FF +9.4 ps in high and low, +3.6 ps in shift; SS +30.3 ps (full4: FF -16.7 ps) | signoff `slack` |
-| Slew | Liberty's 320 ps | none over, worst 291.4 ps at SS (full4: 14 pins over at SS) | signoff `electrical` |
+| Setup, SS | no negative slack | high +19.2 ps, low +257.7 ps, shift +788.4 ps (before the Vt stage: high -8.8 ps; full4: -4.9 ps) | signoff `slack` |
+| Hold | no negative slack | FF +5.8 ps in high and low, +3.5 ps in shift; SS +29.8 ps (full4: FF -16.7 ps) | signoff `slack` |
+| Slew | Liberty's 320 ps | none over, worst 303.6 ps at SS (full4: 14 pins over at SS) | signoff `electrical` |
 | Static IR drop | 3% per rail | 1.51% on VDD (10.5 mV), 1.49% on VSS, fed at the M9 straps | signoff `ir` |
 | Power | no target | 107.6 mW at the workload, 82.5 mW of it in the macros' stated figures | signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | signoff `equiv`, `gatesim` |
@@ -97,6 +95,10 @@ records and `signoff/pending` only. A later run of `make signoff` from a clean
 checkout of these stages (clean8) did not give eco8 again, because the
 detailed router is not repeatable, and it missed setup after the ECO; the Vt
 stage added since closes it on that database (clean8w, `runs/16_clean_rebuild.rst`).
+clean9, one `make signoff` from a clean checkout of commit fc4c472 with every
+stage, gave the same figures as clean8w; `signoff run --release` on its
+database also gives `SIGNOFF PASS` (`runs/17_clean_signoff.rst`), but release
+1.1 stays eco8, whose views and integration notes were not redone on clean9.
 
 | Item | Where |
 |---|---|
@@ -175,13 +177,15 @@ holds the placed design to the floorplan rules.
 ## Open work
 
 Each layout item is also a row of `signoff/pending`, with its figure. full2,
-full3 and full4 are the three routed attempts at closure, and eco8 is full4
-after the ECO stage.
+full3 and full4 are the three routed attempts at closure, eco8 is full4
+after the ECO stage, and clean9 is the head's `make signoff` from a clean
+checkout.
 
 - Clock trees: the new structure (`runs/10_clock_structure.rst`) took dclk
   from 433 and 210 ps (full3) to 349 and 102 ps in high in eco8, where the
-  synchronizer's leaf buffer sped up the dpll leg's gate; in low dclk is still
-  374 and 105 ps, fclk's skew 92 ps and test_clk 377 and 109 ps. The port net
+  synchronizer's leaf buffer sped up the dpll leg's gate (clean9: 350 and
+  104 ps); in low dclk is still 375 and 107 ps, fclk's skew 91 ps and
+  test_clk 379 and 110 ps (clean9). The port net
   to the mux (59 ps against a budget of 30), the mux's position west of the
   sinks' middle and the chained spine are the causes left (design review rows
   28, 29 and 31).
@@ -199,12 +203,13 @@ after the ECO stage.
 - The fclk leg's clock-gate enable misses its setup window by 5.4 ps at SS in
   four resets of the timed switching run (counted, not a failure of the run's
   output).
-- The detailed route differs from run to run at the same thread count, and
-  the lane parse loop's two placement buffers of fanout 77 and 84 make its
-  setup slack depend on it (clean8: 32 ps slower across the two nets than
-  eco8).
-  The Vt stage closes that on the routed database; buffering those nets into
-  trees at placement would remove the cause, and has not been tried.
+- The detailed route differed between full4 and clean8 at the same thread
+  count (clean9 repeated clean8's), and the lane parse loop's two placement
+  buffers of fanout 77 and 84 make its setup slack depend on it (clean8: 32 ps
+  slower across the two nets than eco8). The Vt stage closes that on the
+  routed database (clean9: -8.8 to +19.2 ps with 39 swaps); buffering those
+  nets into trees at placement, or a second copy of the lane's `offset`
+  register, would remove the cause, and neither has been tried.
 - A second ECO round on the ECO's own database stops in `repair_design` with
   RSZ-0074 (a net whose stored global route reaches one of its two pins).
 - The ECO stage's delay-cell step for hold endpoints that the repair leaves
