@@ -152,10 +152,19 @@ after another:
    switching-netlist-zero-delay    pass    100 switches, shortest phase 500 ps at
                                            ``u_dclk_or/Y``, 108 frames, no mismatch
                                            (Verilator compile 874 s)
+   switching-netlist               fail    SDF delays, 100 switches a corner:
+                                           shortest low phase 454 ps at SS and
+                                           473 ps at FF at the quarter flip-flops
+                                           (472 and 485 ps at ``u_dclk_or/Y``) in
+                                           every high-rate cycle; 112 frames, no
+                                           mismatch; fclk gate ENA setup -5.3 ps
+                                           at SS in four resets (0.1 ps at FF);
+                                           1,892 s at SS, 1,956 s at FF
    ==============================  ======  ==========================================
 
 dclk, fclk and test_clk read as on clean8w; pclk reads 275.9 / 54.1 ps
-against eco8's 275.1 / 52.5 ps. The timed switching run, the four-state
+against eco8's 275.1 / 52.5 ps. The timed switching run reads as on
+clean8w, from the same duty-cycle distortion (record 12). The four-state
 checks and the hand-off checks were still running when this table was
 written.
 
