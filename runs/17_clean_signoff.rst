@@ -160,13 +160,19 @@ after another:
                                            mismatch; fclk gate ENA setup -5.3 ps
                                            at SS in four resets (0.1 ps at FF);
                                            1,892 s at SS, 1,956 s at FF
+   four-state (RTL)                pass    four starts
+   four-state-netlist              fail    normal, dpll stopped low and low rate
+                                           pass; with dpll_clk stopped high
+                                           ``strm_ready`` is unknown from
+                                           495.118 ns (21 checks fail)
    ==============================  ======  ==========================================
 
 dclk, fclk and test_clk read as on clean8w; pclk reads 275.9 / 54.1 ps
 against eco8's 275.1 / 52.5 ps. The timed switching run reads as on
 clean8w, from the same duty-cycle distortion (record 12). The four-state
-checks and the hand-off checks were still running when this table was
-written.
+netlist check fails in the start that the specification excludes, at
+495.118 ns as on eco8 (record 16 gave 512.118 ns for clean8w). The
+hand-off checks were still running when this table was written.
 
 Recording and release runs
 --------------------------
