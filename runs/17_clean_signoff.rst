@@ -10,12 +10,17 @@ Command and inputs
 ------------------
 
 ``make signoff FLOW_THREADS=6 CORES=8`` in a clean clone of fc4c472, with
-``build`` a link to an empty folder. The run started at 23:36 UTC. The flow
-took 2 h 4 min, the ECO and Vt stages with their reports 1 h 18 min and the
-sign-off run 32 min, and the project checks followed. A second sign-off
-run with ``--record`` on the same final database, in another clone of the
-same commit, wrote ``runs/signoff.csv``, and a third with ``--release``
-applied the release bars (below).
+``build`` a link to an empty folder. The run started at 23:36 UTC and took
+5 h 27 min: the flow 2 h 4 min, the ECO and Vt stages with their reports
+1 h 18 min, the sign-off run 32 min and the project checks 1 h 33 min. It
+ended, as a run with open project checks must::
+
+    make signoff: failed: clocks switching-netlist four-state-netlist
+
+Those three are the rows of ``signoff/pending``; every other check passed.
+A second sign-off run with ``--record`` on the same final database, in
+another clone of the same commit, wrote ``runs/signoff.csv``, and a third
+with ``--release`` applied the release bars (below).
 
 Flow stages
 -----------
@@ -165,14 +170,22 @@ after another:
                                            pass; with dpll_clk stopped high
                                            ``strm_ready`` is unknown from
                                            495.118 ns (21 checks fail)
+   handoff                         pass    GDS, LEF, netlists, SPEF, SDC, Liberty
+                                           for high and low at SS and FF with early
+                                           companions, switching result, manifest
+   handoff-check                   pass    LEF 377.460 x 186.840 um, 261 signal
+                                           pins; GDS 263 labels inside their pins;
+                                           all twelve worst slacks equal the
+                                           sign-off run's; model outputs up to
+                                           1.3 ps early (``ahb_hrdata[4]``), inputs
+                                           0.0 ps off at the check's 0.1 ps step
    ==============================  ======  ==========================================
 
 dclk, fclk and test_clk read as on clean8w; pclk reads 275.9 / 54.1 ps
 against eco8's 275.1 / 52.5 ps. The timed switching run reads as on
 clean8w, from the same duty-cycle distortion (record 12). The four-state
 netlist check fails in the start that the specification excludes, at
-495.118 ns as on eco8 (record 16 gave 512.118 ns for clean8w). The
-hand-off checks were still running when this table was written.
+495.118 ns as on eco8 (record 16 gave 512.118 ns for clean8w).
 
 Recording and release runs
 --------------------------

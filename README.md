@@ -76,7 +76,7 @@ estimate.
 | Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 454 to 457 ps at the flip-flops at SS (473 to 478 ps at FF; eco8: 451 to 459 ps at SS), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: none in three starts, `strm_ready` unknown from 495.118 ns with dpll_clk stopped high (outside the specification) | `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
-| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on eco8's views: all twelve worst slacks equal sign-off's, model inputs within 0.02 ps of the block and outputs up to 1.3 ps early | `make handoff-check` |
+| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on clean9's views (and on eco8's, release 1.1): all twelve worst slacks equal sign-off's, model inputs within 0.02 ps of the block and outputs up to 1.3 ps early | `make handoff-check` |
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
