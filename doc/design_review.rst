@@ -8,7 +8,8 @@ come from a second review of the plan. Their tests were also run on copies of
 the design with each fault put back, and row 16 notes that its test did not
 fail there. Rows 21 to 27 come from the first full run and its sign-off run,
 and rows 28 to 32 from a review of the changed floorplan and clock sections by
-a reviewer given only the statement of work and those sections.
+a reviewer given only the statement of work and those sections. Rows 33 to 35
+are faults found later by simulating the RTL from its ports with legal input.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -330,3 +331,43 @@ a reviewer given only the statement of work and those sections.
      - Corrected: 10% of the underated insertion (35 ps at 366 ps), and the
        placed count broken down from full2's database.
      - review of the plan's figures
+   * - 33
+     - A 64x2 surface. Line 0 of frame A is sent, then ``dclk_rst_n`` is
+       pulsed between lines, and frames B to D are decoded. The blender's
+       next line strobe comes out as zeros with STATUS.UNDERFLOW set, and B
+       is never shown. With only a frame strobe before the reset, the next
+       line strobe sends B's line 0. The output FIFO flush ended the drop but
+       left the output stage synchronized to the frame before the reset.
+     - serious
+     - The output stage leaves synchronization while the output FIFO
+       flushes, so every line after a dclk reset is zeros without an
+       underflow until a frame strobe finds a frame decoded after it. A line
+       in progress when the flush starts still runs out of data and sets
+       UNDERFLOW.
+     - bench run ``reset_dclk_resync``
+   * - 34
+     - A dclk reset asserted while the acknowledge of the previous flush
+       handshake is still high (a write of CTRL.ENABLE just before it, or a
+       second reset 5 ns after the first is released). The reset waits as a
+       pending request that the fclk side cannot see, and ``strm_ready``
+       stays 1 up to edge 6 in high rate and edge 8 in low rate, against 3
+       and 4.
+     - serious
+     - Each side of both asynchronous FIFOs sends a second level, set from
+       its reset until its request has been raised, and the other side
+       flushes while it sees it. A pending reset then stops the other side
+       as fast as a request does.
+     - bench run ``reset_ready_window``
+   * - 35
+     - A 16x2 surface, so a frame is one block row. A line strobe after
+       frame A's last line finds B's first entry, B fills the output FIFO
+       and C waits in the line buffer. The output stage drops B, the room
+       lets the reader push C's first entries before the underflow event
+       reaches dclk, and the reader then skips C too.
+     - serious
+     - A line strobe that finds the next frame's first entry at the head
+       means the frame in progress was sent whole. The line is zeros and
+       sets UNDERFLOW, and the stage leaves synchronization, but it drops
+       nothing and sends the reader no event, so B waits for the next frame
+       strobe.
+     - bench run ``underflow_last_line``

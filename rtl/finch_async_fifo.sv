@@ -1,7 +1,9 @@
 // Asynchronous FIFO with Gray-coded pointers, a flush handshake and an event sideband.
 // A reset on either side starts a flush: that side raises its request until the other side
 // has seen it, and each side holds its pointers at zero and accepts nothing until both
-// requests and their acknowledges have cleared. A side zeroes its pointer only once the
+// requests and their acknowledges have cleared. A reset that must wait for the previous
+// acknowledge to fall is shown to the other side at once by a second level, which keeps that
+// side flushing meanwhile. A side zeroes its pointer only once the
 // other side is known to be flushing, so the pointer jump is never read as data. Events
 // from the read side cross as a toggle, which a read-side reset clears and which the write
 // side follows without an event while it flushes.
@@ -32,6 +34,8 @@ module finch_async_fifo #(
 
   logic wr_request;
   logic wr_pending;
+  logic wr_busy;
+  logic wr_peer_busy;
   logic wr_seen;
   logic wr_seen_hold;
   logic wr_ack;
@@ -49,6 +53,8 @@ module finch_async_fifo #(
 
   logic rd_request;
   logic rd_pending;
+  logic rd_busy;
+  logic rd_peer_busy;
   logic rd_seen;
   logic rd_seen_hold;
   logic rd_ack;
@@ -64,10 +70,12 @@ module finch_async_fifo #(
 
   // Flush handshake, write side. The request falls once acknowledged and rises again only
   // after the acknowledge has fallen, so the other side sees every request. A reset that comes
-  // while the old acknowledge is still high is kept pending until then.
+  // while the old acknowledge is still high is kept pending until then, and wr_busy, high
+  // from the reset until the request is raised, stops the other side in the meantime.
   always_ff @(posedge wr_clk) begin
     wr_request <= wr_ack ? wr_request & wr_rst : wr_request | wr_rst | wr_pending;
     wr_pending <= wr_ack & ~wr_request & (wr_pending | wr_rst);
+    wr_busy <= wr_rst | (wr_ack ? ~wr_request & wr_pending : wr_request | wr_pending);
     wr_seen_hold <= wr_seen & ~wr_rst;
   end
 
@@ -83,11 +91,17 @@ module finch_async_fifo #(
     .data_out (wr_ack)
   );
 
+  finch_sync u_wr_peer_sync (
+    .clk      (wr_clk),
+    .data_in  (rd_busy),
+    .data_out (wr_peer_busy)
+  );
+
   // The held copy of wr_seen keeps this side flushing for one more cycle, so the zeroed read
   // pointer, launched no later than the request falls, has crossed before it is used. It is
   // also what the other side takes as its acknowledge, and a local reset clears it, which
   // gives the request loop a known state after power-up.
-  assign wr_flushing = wr_request | wr_pending | wr_ack | wr_seen | wr_seen_hold;
+  assign wr_flushing = wr_request | wr_pending | wr_ack | wr_seen | wr_seen_hold | wr_peer_busy;
   assign wr_flush = wr_rst | wr_flushing;
   assign wr_zero = wr_flush & (wr_seen | (wr_ack & wr_request));
 
@@ -95,6 +109,7 @@ module finch_async_fifo #(
   always_ff @(posedge rd_clk) begin
     rd_request <= rd_ack ? rd_request & rd_rst : rd_request | rd_rst | rd_pending;
     rd_pending <= rd_ack & ~rd_request & (rd_pending | rd_rst);
+    rd_busy <= rd_rst | (rd_ack ? ~rd_request & rd_pending : rd_request | rd_pending);
     rd_seen_hold <= rd_seen & ~rd_rst;
   end
 
@@ -110,7 +125,13 @@ module finch_async_fifo #(
     .data_out (rd_ack)
   );
 
-  assign rd_flush = rd_rst | rd_request | rd_pending | rd_ack | rd_seen | rd_seen_hold;
+  finch_sync u_rd_peer_sync (
+    .clk      (rd_clk),
+    .data_in  (wr_busy),
+    .data_out (rd_peer_busy)
+  );
+
+  assign rd_flush = rd_rst | rd_request | rd_pending | rd_ack | rd_seen | rd_seen_hold | rd_peer_busy;
   assign rd_zero = rd_flush & (rd_seen | (rd_ack & rd_request));
   assign rd_flushing = rd_flush;
 

@@ -105,6 +105,7 @@ module finch_dec
   logic                  out_fifo_flushing;
   logic                  pop;
   logic                  pclk_underflow_event;
+  logic                  pclk_resync_event;
 
   // Scan chains are stitched at scan insertion
   assign scan_out = '0;
@@ -401,7 +402,7 @@ module finch_dec
     .rd_data     (head_data),
     .rd_ready    (pop),
     .rd_flushing (out_fifo_flushing),
-    .rd_event    (pclk_underflow_event)
+    .rd_event    (pclk_resync_event)
   );
 
   finch_output_stage u_output (
@@ -416,7 +417,8 @@ module finch_dec
     .head_data       (head_data),
     .fifo_flushing   (out_fifo_flushing),
     .pop             (pop),
-    .underflow_event (pclk_underflow_event)
+    .underflow_event (pclk_underflow_event),
+    .resync_event    (pclk_resync_event)
   );
 
 endmodule

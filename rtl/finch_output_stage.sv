@@ -2,9 +2,11 @@
 // through a fixed pipeline (strobe, line check, pop, read, output registers), so
 // the first pair leaves after the fourth edge following the strobe. The line
 // carries FIFO entries when the stage is synchronized to a frame and the head is
-// the expected first entry, and zeros otherwise. After an underflow the stage
-// drops entries through the next resync marker, or until the FIFO flushes, and
-// then waits at the next first entry of a frame for a frame strobe.
+// the expected first entry, and zeros otherwise. After an underflow inside a
+// frame the stage drops entries through the next resync marker, or until the
+// FIFO flushes, and then waits at the next first entry of a frame for a frame
+// strobe. A line strobe past the frame's last line finds the next frame at the
+// head, so that frame is kept and only waits for its strobe.
 module finch_output_stage (
   input  logic        clk,
   input  logic        rst,
@@ -17,7 +19,8 @@ module finch_output_stage (
   input  logic [66:0] head_data,
   input  logic        fifo_flushing,
   output logic        pop,
-  output logic        underflow_event
+  output logic        underflow_event,
+  output logic        resync_event
 );
 
   logic [10:0] last_slot;
@@ -66,6 +69,7 @@ module finch_output_stage (
   logic        line_miss;
   logic        run_miss;
   logic        underflow;
+  logic        frame_miss;
   logic        hunt_pop;
 
   // A strobe is ignored until the last pair of the current line has left.
@@ -79,12 +83,13 @@ module finch_output_stage (
   assign line_miss = line_begin && synchronized_now && !head_expected;
   assign run_miss = pop_active && !head_valid;
   assign underflow = line_miss || run_miss;
+  assign frame_miss = line_miss && head_frame_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       synchronized <= 1'b0;
       first_line <= 1'b0;
-    end else if (underflow) begin
+    end else if (underflow || fifo_flushing) begin
       synchronized <= 1'b0;
       first_line <= 1'b0;
     end else begin
@@ -97,21 +102,25 @@ module finch_output_stage (
   // An output FIFO flush removes every entry, the marker included, and swallows
   // an event raised during it, and the reader then restarts at the first entry
   // of a frame. The drop therefore ends while the FIFO flushes, and an underflow
-  // seen then starts none.
+  // seen then starts none. A frame miss has the next frame whole at the head,
+  // so it starts no drop and sends the reader no event.
   always_ff @(posedge clk) begin
     if (rst || fifo_flushing)
       dropping <= 1'b0;
-    else if (underflow)
+    else if (underflow && !frame_miss)
       dropping <= 1'b1;
     else if (head_marker)
       dropping <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       underflow_event <= 1'b0;
-    else
+      resync_event <= 1'b0;
+    end else begin
       underflow_event <= underflow;
+      resync_event <= underflow && !frame_miss;
+    end
   end
 
   // line slots

@@ -92,12 +92,12 @@ input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
 
 # Crossings
-# Synthesis merges each pointer's top Gray bit with the top binary bit (equal registers), so bit 4 crosses from
-# *_binary[4].
+# Synthesis merges each pointer's top Gray bit with the top binary bit (equal registers) and keeps one name, so bit 4
+# of the output FIFO's read pointer crosses from rd_gray[4] and that of the other three from *_binary[4].
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_binary[4]", "u_out_fifo.wr_binary[4]", "u_out_fifo.rd_binary[4]"]
+from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_binary[4]", "u_out_fifo.wr_binary[4]"]
 reason = "FIFO pointers in Gray code, so one bit changes for each push or pop; the top Gray bit equals the top binary bit, and synthesis keeps one register for both"
 
 # In the functional modes the fclk and pclk chains end on scan_out ports that are timed on dclk. These entries come
@@ -114,8 +114,8 @@ reason = "the last flip-flop of the fclk and of the pclk scan chain drives its s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.wr_request", "u_in_fifo.rd_request", "u_out_fifo.wr_request", "u_out_fifo.rd_request", "u_in_fifo.wr_seen_hold", "u_in_fifo.rd_seen_hold", "u_out_fifo.wr_seen_hold", "u_out_fifo.rd_seen_hold"]
-reason = "FIFO flush requests and the registered copies that acknowledge them, levels held until seen"
+from = ["u_in_fifo.wr_request", "u_in_fifo.rd_request", "u_out_fifo.wr_request", "u_out_fifo.rd_request", "u_in_fifo.wr_seen_hold", "u_in_fifo.rd_seen_hold", "u_out_fifo.wr_seen_hold", "u_out_fifo.rd_seen_hold", "u_in_fifo.wr_busy", "u_in_fifo.rd_busy", "u_out_fifo.wr_busy", "u_out_fifo.rd_busy"]
+reason = "FIFO flush requests, the registered copies that acknowledge them and the levels that announce a pending request, each held until seen"
 
 [[crossing]]
 scheme = "synchroniser"

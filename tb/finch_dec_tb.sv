@@ -471,6 +471,7 @@ module finch_dec_tb;
   int stream_hold_seq = -1;
   int stream_hold_beat = 0;
   bit stream_junk = 1'b0;
+  bit stream_junk_sof = 1'b1;
   bit stream_offered = 1'b0;
   bit stream_ready_seen = 1'b0;
   bit stream_checks = 1'b0;
@@ -542,8 +543,6 @@ module finch_dec_tb;
           fail("strm_ready is 1 during the AHB reset");
         end else if (enable_low_edges >= 2) begin
           fail("strm_ready is 1 while CTRL.ENABLE is 0");
-        end else if (!dclk_rst_n && dclk_low_edges >= 3) begin
-          fail("strm_ready is 1 more than three fclk cycles into a dclk reset");
         end
       end
 
@@ -551,7 +550,7 @@ module finch_dec_tb;
       if (stream_junk) begin
         stream_offered = $urandom_range(0, 99) < stream_valid_percent;
         strm_valid = stream_offered;
-        strm_sof = $urandom_range(0, 15) == 0;
+        strm_sof = $urandom_range(0, 15) == 0 && stream_junk_sof;
         strm_data = {$urandom, $urandom};
       end else begin
         stream_offered = stream_case >= 0 && !(stream_seq == stream_hold_seq && stream_beat == stream_hold_beat)
@@ -564,6 +563,45 @@ module finch_dec_tb;
           strm_valid = 1'b0;
           strm_sof = 1'($urandom);
           strm_data = {$urandom, $urandom};
+        end
+      end
+    end
+  end
+
+  // strm_ready in a dclk reset, as each fclk edge samples it, with edge 1 the first edge after the fall. It may
+  // stay 1 up to edge 3 in high rate and edge 4 in low rate. A miss is reported once for each reset.
+  longint ready_reset_edge = 0;
+  bit ready_reset_taken = 1'b0;
+  bit ready_reset_reported = 1'b0;
+
+  function automatic int ready_reset_grace();
+    return low_rate ? 4 : 3;
+  endfunction
+
+  function automatic string ready_reset_text();
+    if (ready_reset_edge == 0) begin
+      return "strm_ready 0 at every edge";
+    end
+    return $sformatf("strm_ready last 1 at edge %0d%0s", ready_reset_edge, ready_reset_taken ? ", beat taken" : "");
+  endfunction
+
+  always @(negedge dclk_rst_n) begin
+    ready_reset_edge = 0;
+    ready_reset_taken = 1'b0;
+    ready_reset_reported = 1'b0;
+  end
+
+  initial begin : ready_in_dclk_reset
+    forever begin
+      @(negedge fclk);
+      #0.1;
+      if (!dclk_rst_n && strm_ready === 1'b1) begin
+        ready_reset_edge = dclk_low_edges + 1;
+        ready_reset_taken = ready_reset_taken || strm_valid === 1'b1;
+        if (stream_checks && ready_reset_edge > ready_reset_grace() && !ready_reset_reported) begin
+          fail($sformatf("strm_ready is 1 at fclk edge %0d of a dclk reset (%0s rate, %0s)", ready_reset_edge,
+                         low_rate ? "low" : "high", strm_valid === 1'b1 ? "a beat is taken" : "no beat offered"));
+          ready_reset_reported = 1'b1;
         end
       end
     end
@@ -2152,6 +2190,424 @@ module finch_dec_tb;
     wait_lines_done();
   endtask
 
+  // Two-line surfaces
+
+  // Every block row of a case taken as a frame of its own. Blocks are coded independently, and a frame's rows
+  // follow each other in both files, so frame f row r becomes frame f * height / 2 + r.
+  task automatic load_block_rows(string name, int width, int height, int frames);
+    load_case(name, width, height, frames);
+    case_height = 2;
+    case_frames = frames * height / 2;
+    frame_beats = row_beats;
+    frame_pairs = width;
+  endtask
+
+  // One line strobe, with a frame strobe if asked, and its pairs captured
+  task automatic capture_line(longint edge_number, bit frame_strobe);
+    for (int i = 0; i < line_pairs; i++) begin
+      capture_memory[i] = UNLOADED;
+    end
+    strobe(edge_number, frame_strobe, 1'b1, LINE_CAPTURE, -1, 0);
+    pixel_next_edge = edge_number + safe_spacing();
+  endtask
+
+  // Pairs of the captured line up to the returned index equal the given line of a case frame and the rest are zeros;
+  // -1 if the line is neither.
+  function automatic int line_cut(int case_frame, int line);
+    int cut;
+    int base;
+    cut = line_pairs;
+    base = case_frame * frame_pairs + line * line_pairs;
+    for (int i = 0; i < line_pairs; i++) begin
+      if (cut == line_pairs && capture_memory[i] !== pixel_memory[base + i]) begin
+        cut = i;
+      end
+      if (cut < line_pairs && capture_memory[i] !== 64'h0) begin
+        return -1;
+      end
+    end
+    return cut;
+  endfunction
+
+  function automatic bit captured_zeros(int pairs);
+    for (int i = 0; i < pairs; i++) begin
+      if (capture_memory[i] !== 64'h0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string captured_line_text();
+    if (captured_zeros(line_pairs)) begin
+      return "zeros";
+    end
+    for (int frame = 0; frame < case_frames; frame++) begin
+      for (int line = 0; line < case_height; line++) begin
+        if (line_cut(frame, line) == line_pairs) begin
+          return $sformatf("line %0d of frame %0d", line, frame);
+        end
+      end
+    end
+    return "neither zeros nor a line of the case";
+  endfunction
+
+  // Case frame that the last capture_frame shows exactly, -1 for zeros and -2 for anything else
+  function automatic int captured_frame();
+    if (captured_zeros(frame_pairs)) begin
+      return -1;
+    end
+    for (int frame = 0; frame < case_frames; frame++) begin
+      if (capture_cut(frame) == frame_pairs) begin
+        return frame;
+      end
+    end
+    return -2;
+  endfunction
+
+  function automatic string frame_text(int frame);
+    if (frame == -1) begin
+      return "zeros";
+    end else if (frame < 0) begin
+      return "neither zeros nor a frame of the case";
+    end
+    return $sformatf("frame %0d", frame);
+  endfunction
+
+  task automatic clear_underflow();
+    ahb_write(STATUS, 32'h8);
+    ahb_expect(STATUS, 32'h0, 32'h8);
+  endtask
+
+  // dclk reset that resynchronizes the output
+
+  // Frame A is synchronized by a frame strobe, with its line 0 when show_line is set, and dclk_rst_n falls after the
+  // given number of pclk edges from that strobe. Frames B, C and so on are streamed and decoded after the release.
+  // The blender's next line strobe, with no frame strobe, must then give zeros and no underflow, and the next frame
+  // strobes must show the new frames in order from B.
+  task automatic resync_trial(int first, bit show_line, int reset_edge, real reset_ns, int new_frames);
+    int seq;
+    int cut;
+    int shown [$];
+    bit between;
+    bit cut_short;
+    bit in_order;
+    longint start;
+    logic [31:0] status;
+    string trial;
+    string line_text;
+    string seen;
+    string expected;
+    configure(case_width, 2, 1'b0);
+    trial = $sformatf("%0dx2, dclk reset of %0.1f ns at pclk edge %0d after the frame strobe%0s", case_width, reset_ns,
+                      reset_edge, show_line ? " with line 0" : " alone");
+    between = !show_line || reset_edge >= line_pairs + 6;
+    note(trial);
+
+    // Frame A and the reset
+    seq = stream_queue_frame(first);
+    wait_frame_ready(seq);
+    start = later(pixel_next_edge, pclk_edges + 2);
+    fork
+      begin
+        if (show_line) begin
+          capture_line(start, 1'b1);
+        end else begin
+          strobe(start, 1'b1, 1'b0, LINE_ZERO, first, 0);
+        end
+      end
+      begin
+        while (pclk_edges < start + reset_edge) begin
+          @(negedge pclk);
+        end
+        #0.3;
+        dclk_rst_n = 1'b0;
+        lines_after_dclk_reset();
+        #(reset_ns);
+        dclk_rst_n = 1'b1;
+      end
+    join
+    check_ready_rises();
+    wait_lines_done();
+    cut_short = 1'b0;
+    line_text = "not sent";
+    if (show_line) begin
+      cut = line_cut(first, 0);
+      line_text = cut > 0 && cut < line_pairs ? $sformatf("zeros from pair %0d", cut) : captured_line_text();
+      line_text = {"shows ", line_text};
+      if (cut < 0 || (between && cut < line_pairs)) begin
+        fail($sformatf("%s: line 0 of frame %0d shows %s", trial, first, line_text));
+      end
+      cut_short = cut >= 0 && cut < line_pairs;
+    end
+
+    // New frames decoded
+    seq = stream_queue_frame((first + 1) % case_frames);
+    for (int i = 1; i < new_frames; i++) begin
+      void'(stream_queue_frame((first + 1 + i) % case_frames));
+    end
+    wait_frame_ready(seq + new_frames - 1);
+    status_read(status);
+    if (cut_short && !status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("%s: line 0 cut short at pair %0d without UNDERFLOW", trial, cut));
+    end else if (between && status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("%s: UNDERFLOW set with no line in progress", trial));
+    end
+    if (status[STATUS_UNDERFLOW]) begin
+      clear_underflow();
+    end
+
+    // Line strobe with no frame strobe
+    capture_line(later(pixel_next_edge, pclk_edges + 2), 1'b0);
+    wait_lines_done();
+    repeat (20) @(negedge fclk);
+    status_read(status);
+    if (!captured_zeros(line_pairs)) begin
+      fail($sformatf("%s: the next line strobe, with no frame strobe, shows %s, expected zeros", trial,
+                     captured_line_text()));
+    end
+    if (status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("%s: the next line strobe, with no frame strobe, set UNDERFLOW", trial));
+      clear_underflow();
+    end
+
+    // Next frame strobes
+    in_order = 1'b1;
+    seen = "";
+    expected = "";
+    for (int i = 0; i < new_frames; i++) begin
+      capture_frame(later(pixel_next_edge + 40, pclk_edges + 2), safe_spacing());
+      shown.push_back(captured_frame());
+      in_order = in_order && shown[i] == (first + 1 + i) % case_frames;
+      seen = {seen, i == 0 ? "" : ", ", frame_text(shown[i])};
+      expected = {expected, i == 0 ? "" : ", ", frame_text((first + 1 + i) % case_frames)};
+    end
+    if (!in_order) begin
+      fail($sformatf("%s: the next frame strobes show %s, expected %s", trial, seen, expected));
+    end
+    note($sformatf("%s: line 0 %s; the next frame strobes show %s", trial, line_text, seen));
+    expect_no_underflow();
+  endtask
+
+  task automatic test_reset_dclk_resync();
+    int first;
+    int points [7] = '{6, 14, 24, 33, 42, 70, 160};
+    load_block_rows("w64_h4", 64, 4, 8);
+    power_up();
+    configure(64, 2, 1'b0);
+    first = 0;
+
+    // Reset between lines 0 and 1, then with a frame of exactly one output FIFO
+    resync_trial(first, 1'b1, line_pairs + 20, 17.0, 3);
+    first = (first + 4) % case_frames;
+    load_block_rows("w16_h8", 16, 8, 4);
+    configure(16, 2, 1'b0);
+    resync_trial(first, 1'b1, line_pairs + 20, 17.0, 3);
+
+    // Reset between the frame strobe and the first line strobe
+    load_block_rows("w64_h4", 64, 4, 8);
+    configure(64, 2, 1'b0);
+    first = (first + 4) % case_frames;
+    resync_trial(first, 1'b0, 12, dclk_reset_ns(), 2);
+
+    // Short sweep over line 0 and the blanking after it, at the minimum reset length
+    foreach (points[i]) begin
+      first = (first + 3) % case_frames;
+      resync_trial(first, 1'b1, points[i], dclk_reset_ns(), 2);
+    end
+  endtask
+
+  // strm_ready at the start of a dclk reset
+
+  // The decoder is disabled and idle, ENABLE is written, and dclk_rst_n falls the given number of fclk cycles after
+  // the write's data edge. The ready_in_dclk_reset monitor checks strm_ready while beats without strm_sof are offered,
+  // which the dispatcher drops. A fall 10 ps after an fclk edge keeps whole-cycle points off the edge itself.
+  task automatic ready_enable_trial(int case_frame, real delay_cycles, real reset_ns);
+    AhbOp write;
+    longint data_edge;
+    int seq;
+
+    // Disabled and idle, after the last enable has raised strm_ready
+    repeat (20) @(negedge fclk);
+    ahb_write(CTRL, {30'h0, low_rate, 1'b0});
+    pixel_enabled = 1'b0;
+    poll_status(STATUS_ACTIVE, 1'b0, 100, "disable");
+    stream_abandon();
+    stream_junk_sof = 1'b0;
+    stream_junk = 1'b1;
+    ahb_idle_wait();
+    write = ahb_post(1'b1, CTRL, {30'h0, low_rate, 1'b1}, 3'd2, fclk_edges + 4);
+    data_edge = fclk_edges + 5;
+    while (fclk_edges < data_edge) begin
+      @(negedge fclk);
+    end
+    #(delay_cycles * fclk_period_ps * 1.0e-3 - (fclk_period_ps / 2) * 1.0e-3 + 0.01);
+    dclk_rst_n = 1'b0;
+    lines_after_dclk_reset();
+    #(reset_ns);
+    dclk_rst_n = 1'b1;
+    if (write.address_edge + 1 != data_edge) begin
+      fail("ENABLE write not at its planned edge");
+    end
+    note($sformatf("%0s rate, dclk reset %0.1f fclk cycles after the ENABLE write: %s", low_rate ? "low" : "high",
+                   delay_cycles, ready_reset_text()));
+
+    // Decoder still works
+    stream_junk = 1'b0;
+    stream_abandon();
+    check_ready_rises();
+    poll_status(STATUS_ACTIVE, 1'b1, 100, "enable");
+    pixel_enabled = 1'b1;
+    seq = stream_queue_frame(case_frame);
+    wait_frame_ready(seq);
+    display_frame(case_frame, safe_spacing(), safe_spacing(), 5, 40);
+    wait_lines_done();
+    expect_no_underflow();
+  endtask
+
+  // Enabled and idle decoder, a dclk reset of the minimum length and a second one gap_ns after its release
+  task automatic ready_double_reset_trial(int case_frame, real gap_ns);
+    int seq;
+    stream_junk_sof = 1'b0;
+    stream_junk = 1'b1;
+    repeat (20) @(negedge fclk);
+    #0.3;
+    dclk_rst_n = 1'b0;
+    lines_after_dclk_reset();
+    #(dclk_reset_ns());
+    dclk_rst_n = 1'b1;
+    note($sformatf("%0s rate, first dclk reset: %s", low_rate ? "low" : "high", ready_reset_text()));
+    #(gap_ns);
+    dclk_rst_n = 1'b0;
+    #(dclk_reset_ns());
+    dclk_rst_n = 1'b1;
+    note($sformatf("%0s rate, second dclk reset %0.2f ns after the first: %s", low_rate ? "low" : "high", gap_ns,
+                   ready_reset_text()));
+    stream_junk = 1'b0;
+    stream_abandon();
+    check_ready_rises();
+    seq = stream_queue_frame(case_frame);
+    wait_frame_ready(seq);
+    display_frame(case_frame, safe_spacing(), safe_spacing(), 5, 40);
+    wait_lines_done();
+    expect_no_underflow();
+  endtask
+
+  task automatic test_reset_ready_window();
+    int frame;
+    load_block_rows("w16_h8", 16, 8, 4);
+    power_up();
+    configure(16, 2, 1'b0);
+    frame = 0;
+
+    // High rate
+    for (int step = 0; step <= 4; step++) begin
+      ready_enable_trial(frame, 2.5 + 0.5 * step, 16.0);
+      frame = (frame + 1) % case_frames;
+    end
+    for (int step = 0; step <= 4; step++) begin
+      ready_double_reset_trial(frame, 5.0 + 0.25 * step);
+      frame = (frame + 1) % case_frames;
+    end
+
+    // Low rate, with pclk at 297 MHz
+    pclk_period_ps = 3366;
+    configure(16, 2, 1'b1);
+    for (int step = 0; step <= 7; step++) begin
+      ready_enable_trial(frame, 4.0 + 0.5 * step, dclk_reset_ns());
+      frame = (frame + 1) % case_frames;
+    end
+    for (int step = 0; step <= 4; step++) begin
+      ready_double_reset_trial(frame, 5.0 + 0.25 * step);
+      frame = (frame + 1) % case_frames;
+    end
+  endtask
+
+  // Line strobe after a frame's last line
+
+  // Frames A, B and C are decoded before A is shown, so on a 16x2 surface B fills the output FIFO and C waits in the
+  // line buffer. A line strobe after A's last line is an underflow that finds B whole at the head, so of the next
+  // three frame strobes the first must show B and the second C, and nothing is left after C.
+  task automatic last_line_trial(int first);
+    int seq;
+    int shown [3];
+    int b_at;
+    int c_at;
+    string trial;
+    logic [31:0] status;
+    configure(case_width, 2, 1'b0);
+    trial = $sformatf("%0dx2, line strobe after the last line", case_width);
+    seq = stream_queue_frame(first);
+    void'(stream_queue_frame((first + 1) % case_frames));
+    void'(stream_queue_frame((first + 2) % case_frames));
+    wait_frame_ready(seq + 2);
+
+    // Frame A, then the extra line
+    capture_frame(later(pixel_next_edge, pclk_edges + 2), safe_spacing());
+    if (captured_frame() != first) begin
+      fail($sformatf("%s: frame A shows %s, expected %s", trial, frame_text(captured_frame()), frame_text(first)));
+    end
+    capture_line(pixel_next_edge, 1'b0);
+    wait_lines_done();
+    repeat (20) @(negedge fclk);
+    if (!captured_zeros(line_pairs)) begin
+      fail($sformatf("%s: the extra line shows %s, expected zeros", trial, captured_line_text()));
+    end
+    status_read(status);
+    if (!status[STATUS_UNDERFLOW]) begin
+      fail($sformatf("%s: UNDERFLOW not set", trial));
+    end
+    clear_underflow();
+
+    // Three frame strobes, 2 us apart
+    b_at = -1;
+    c_at = -1;
+    for (int i = 0; i < 3; i++) begin
+      #2000.0;
+      @(negedge pclk);
+      capture_frame(later(pixel_next_edge, pclk_edges + 2), safe_spacing());
+      shown[i] = captured_frame();
+      if (shown[i] == (first + 1) % case_frames && b_at < 0) begin
+        b_at = i;
+      end
+      if (shown[i] == (first + 2) % case_frames && c_at < 0) begin
+        c_at = i;
+      end
+    end
+    note($sformatf("%s: B is frame %0d, C frame %0d; the next frame strobes show %s, %s, %s", trial,
+                   (first + 1) % case_frames, (first + 2) % case_frames, frame_text(shown[0]), frame_text(shown[1]),
+                   frame_text(shown[2])));
+    if (b_at < 0 && c_at < 0) begin
+      fail($sformatf("%s: neither B (%s) nor C (%s) shown; the frame strobes show %s, %s, %s", trial,
+                     frame_text((first + 1) % case_frames), frame_text((first + 2) % case_frames),
+                     frame_text(shown[0]), frame_text(shown[1]), frame_text(shown[2])));
+    end else if (b_at != 0) begin
+      fail($sformatf("%s: the first frame strobe shows %s, expected B", trial, frame_text(shown[0])));
+    end else if (c_at < 0) begin
+      fail($sformatf("%s: C never shown", trial));
+    end else if (c_at != b_at + 1) begin
+      fail($sformatf("%s: C does not follow B", trial));
+    end else begin
+      for (int i = c_at + 1; i < 3; i++) begin
+        if (shown[i] != -1) begin
+          fail($sformatf("%s: frame strobe %0d after C shows %s, expected zeros", trial, i - c_at,
+                         frame_text(shown[i])));
+        end
+      end
+    end
+    expect_no_underflow();
+  endtask
+
+  task automatic test_underflow_last_line();
+    load_block_rows("w16_h8", 16, 8, 4);
+    power_up();
+    last_line_trial(0);
+
+    // Control: a frame much larger than the output FIFO
+    load_block_rows("w64_h4", 64, 4, 8);
+    last_line_trial(4);
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -2182,8 +2638,16 @@ module finch_dec_tb;
       "regs": test_regs();
       "backpressure": test_backpressure();
       "small_frames": test_small_frames();
-      "underflow": test_underflow();
-      "reset_dclk": test_reset_dclk();
+      "underflow": begin
+        test_underflow();
+        test_underflow_last_line();
+      end
+      "reset_dclk": begin
+        watchdog_ns = 300000.0;
+        test_reset_dclk();
+        test_reset_dclk_resync();
+        test_reset_ready_window();
+      end
       "reset_pclk": test_reset_pclk();
       "reset_ahb": test_reset_ahb();
       "reset_all": test_reset_all();
