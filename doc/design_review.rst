@@ -8,7 +8,7 @@ come from a second review of the plan. Their tests were also run on copies of
 the design with each fault put back, and row 16 notes that its test did not
 fail there. Rows 21 to 27 come from the first full run and its sign-off run,
 and rows 28 to 32 from a review of the changed floorplan and clock sections by
-a reviewer given only the statement of work and those sections. Rows 33 to 35
+a reviewer given only the statement of work and those sections. Rows 33 to 36
 are faults found later by simulating the RTL from its ports with legal input.
 
 .. list-table:: Findings
@@ -371,3 +371,14 @@ are faults found later by simulating the RTL from its ports with legal input.
        nothing and sends the reader no event, so B waits for the next frame
        strobe.
      - bench run ``underflow_last_line``
+   * - 36
+     - pclk at 297 MHz with dclk from dpll_clk. A write that clears
+       CTRL.ENABLE during a line: three dclk cycles are shorter than a pclk
+       period, so the dclk side's output FIFO flush can reach the pclk side
+       before pclk's own disable does. The line then runs out of data and
+       sets STATUS.UNDERFLOW, in 4 to 6 of 80 trials of a probe simulation.
+     - minor
+     - Open. The interface specification states the exception. Masking the
+       pclk side's underflow once its enable synchronizer reads 0 would
+       remove it.
+     - probe simulation of the RTL only; no bench run

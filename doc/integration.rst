@@ -147,6 +147,12 @@ display PLL must hold its decode output low while it is powered down, because
 the dpll leg's clock gate latches its enable only while its clock is low. A
 clock stopped high leaves that latch, and dclk, unknown.
 
+A system may power up with dpll_clk stopped low. Software then sets
+CTRL.LOW_RATE after ``ahb_hresetn`` rises, and dclk runs from fclk once
+STATUS.FCLK_LEG reads 1. A read with its address phase at one of the first two
+fclk edges after the release does not count, because the fclk leg is open for
+those two cycles after every AHB reset, whatever LOW_RATE holds.
+
 On full4's routed netlist at zero delay (``make
 switching-netlist-zero-delay``) the live switching simulation made 100
 switches with no dclk phase under 500 ps and output that matched the reference

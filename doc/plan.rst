@@ -507,18 +507,28 @@ the first entry of a frame. While it is not synchronized it pops and drops
 entries until the head is the first entry of a frame, and every line is sent as
 zeros. In a synchronized frame, a line strobe expects a first-of-line entry at
 the head (first-of-frame too for the frame's first line, not for the others).
-Finding anything else, or an empty FIFO during the line, is an underflow: the
-rest of the line is sent as zeros, the sticky status bit UNDERFLOW is set, an
-event goes to the reader, and the stage leaves synchronization. It then drops
-entries up to and including the next resync marker, and after that up to the
-next first entry of a frame, where it waits for ``pix_frame_start``. A flush of
-the output FIFO removes any marker with the rest of the entries, so a flush
-also ends the drop up to the marker.
+Finding anything else, or an empty FIFO during the line, is an underflow. The
+rest of the line is sent as zeros, the sticky status bit UNDERFLOW is set, and
+the stage leaves synchronization. If the head is the first entry of a frame,
+which is what a line strobe after the frame's last line finds, the frame in
+progress has been sent whole. Nothing is then dropped and the reader gets no
+event, so that next frame stays at the head and is shown at the next
+``pix_frame_start``. Every other underflow also sends an event to the reader,
+and the stage drops entries up to and including the next resync marker, and
+after that up to the next first entry of a frame, where it waits for
+``pix_frame_start``. A flush of the output FIFO removes any marker with the
+rest of the entries, so a flush also ends the drop up to the marker.
 
-On the underflow event the reader pushes a resync marker, then stops pushing
-until the first entry of the next frame. It still takes each row of the skipped
-frame from the writer and hands the pair back at once, so decoding carries on
-at full rate. The marker follows the words already read down the read pipeline.
+The stage also leaves synchronization while the output FIFO flushes. After a
+dclk reset every line is therefore sent as zeros, without an underflow, until a
+frame strobe finds a frame decoded after the reset. A line in progress when the
+flush of a dclk reset reaches the stage runs out of data, so it is completed
+with zeros and sets UNDERFLOW.
+
+On the event the reader pushes a resync marker, then stops pushing until the
+first entry of the next frame. It still takes each row of the skipped frame
+from the writer and hands the pair back at once, so decoding carries on at full
+rate. The marker follows the words already read down the read pipeline.
 If the event finds the reader in the first row of a frame before that frame's
 first entry has been pushed, the output stage cannot have seen that frame, so
 the reader restarts the row behind the marker and keeps the frame.
@@ -603,7 +613,10 @@ synchronizers in their own domains. Logic behind a reset uses it synchronously,
 so every functional flip-flop can be a scan flip-flop. A FIFO is flushed on
 both sides when either of its domains resets, and the flush also clears the
 event toggles at both ends, so that a reset of one side makes no false event.
-The fclk side of the input FIFO sees a dclk reset two or three fclk cycles late,
+A reset that comes while the previous flush is still being acknowledged waits
+for the acknowledge to fall, and meanwhile a second level from that side keeps
+the other side flushing. The fclk side of the input FIFO therefore sees any
+dclk reset at most three fclk cycles late in high rate and four in low rate,
 and beats it accepts in that window are flushed. Registers keep their values
 through a dclk or pclk reset. After any reset, decoding restarts at the next
 ``strm_sof`` and output at the next ``pix_frame_start`` at which a frame is
@@ -627,8 +640,9 @@ Crossings
    fclk      pclk             enable; width                              sync; held while enabled
    dclk      fclk             enable acknowledge, PERF update            sync; PERF held
    dclk      pclk             output FIFO write pointer                  Gray code, 2-stage sync
-   pclk      dclk             output FIFO read pointer, underflow event  Gray code; toggle
-   pclk      fclk             enable acknowledge, underflow event        sync; toggle
+   pclk      dclk             output FIFO read pointer, resync event     Gray code; toggle
+   pclk      fclk             enable acknowledge, underflow              sync; level until acknowledged
+   each way  FIFO sides       flush request, acknowledge, pending level  sync; levels until seen
    fclk      mux legs         rate select, leg enables                   sync in each leg
    ports     dclk, pclk       ``dclk_rst_n``, ``pclk_rst_n``             reset synchronizer
    ========  ===============  =========================================  ============================
@@ -677,10 +691,12 @@ never the limit.
 
 The throughput figure is the PERF register: pixels written to the line buffer
 in a window of 2,048 dclk cycles (32 pipe periods) that opens 256 cycles after
-the first line-buffer write of a block row. With no cycle lost in steady state
-each of the four pipes writes exactly 128 words in the window, which reads
-4,096 pixels, or 2,000 pixels a kilocycle. The specification's goal is at least
-2,000, so the goal means that no cycle is lost.
+the first line-buffer write of a block row. With ``LANES`` lanes each of the
+``LANES``/2 pipes writes 128 words in the window, so PERF reads 512·LANES with
+no cycle lost (4,096 at eight lanes, or 2,000 pixels a kilocycle). That holds
+at 3,840 pixels. At 1,280 pixels, 10 and 12 lanes lose cycles to the reader
+between block rows. The specification's goal is at least 2,000, so at eight
+lanes the goal means that no cycle is lost.
 
 Floorplan
 ---------

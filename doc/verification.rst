@@ -108,7 +108,13 @@ whose activity gives power, test_clk runs at its 10 ns period with
                  around one line strobe more than a synchronized frame has lines,
                  which must set UNDERFLOW. Then 3840x4: a frame strobe with nothing
                  ready, and row 1 held back so line 2 underflows; every zero line has
-                 1,920 valid cycles, and the next frame is exact.
+                 1,920 valid cycles, and the next frame is exact. Last, on 16x2 and
+                 64x2 surfaces (each block row of a case taken as a frame), three
+                 frames decoded before the first is shown, so that on 16x2 the
+                 second fills the output FIFO and the third waits in the line
+                 buffer; a line strobe after the first frame's two lines must give
+                 zeros and set UNDERFLOW, and the next three frame strobes must show
+                 the second frame, the third, and zeros. Review finding 35.
    reset_dclk    Four dclk resets of minimum length in mid-traffic (two inside a       Interface spec., Resets; review
                  line, two between lines). ``strm_ready`` low from the fourth fclk     findings 11, 12 and 19
                  edge, a new frame offered from the first cycle, ``strm_ready`` up
@@ -116,6 +122,18 @@ whose activity gives power, test_clk runs at its 10 ns period with
                  zeros, the rest of the frame zeros, the next frame exact. Then one
                  dclk reset inside line 1 of a 3840x4 frame, after which the rest of
                  the line and lines 2 and 3 are zeros of 1,920 valid cycles each.
+                 Then on 64x2 and 16x2 surfaces: line 0 of a frame, a dclk reset
+                 between lines, three frames decoded after it; the next line strobe
+                 with no frame strobe must give zeros without UNDERFLOW and the next
+                 frame strobes the three new frames in order. The same with only a
+                 frame strobe before the reset, and with resets at seven points in
+                 and between lines (a line cut short must set UNDERFLOW, a reset
+                 between lines must not). Then ``strm_ready`` in a dclk reset, which
+                 a monitor samples at every fclk edge (1 allowed up to edge 3 in
+                 high rate and edge 4 in low rate): a write of CTRL.ENABLE followed
+                 by a reset 2.5 to 4.5 fclk cycles later (4 to 7.5 in low rate), and
+                 a second reset 5 to 6 ns after a release, in both rates, each
+                 followed by one exact frame. Review findings 33 and 34.
    reset_pclk    Four pclk resets of minimum length (two inside a line, two between    Interface spec., Resets; review
                  lines). Outputs 0 from the first pclk edge after assertion, a line    finding 12
                  strobe at the first, second or third edge after release ignored, a
@@ -137,8 +155,8 @@ whose activity gives power, test_clk runs at its 10 ns period with
                                                                                        Arithmetic
    ============  ====================================================================  ================================
 
-The case files come from the reference model. The runs take about 4 s
-together in Verilator.
+The case files come from the reference model. The runs take about 6 s
+together in Verilator (one core each).
 
 In the row 0 sweeps of the underflow run the bench cannot know in advance
 whether the held frame makes its strobe, so it captures each frame and then
@@ -151,6 +169,22 @@ simulation of the RTL. dclk restarts from fclk at the first edge after the
 release, so the domain always sees CTRL.ENABLE at its reset value and is held
 as if in reset before any write can set it. A copy of the RTL without that
 clearing, or with the sizes copied only on the rising enable, passes every run.
+
+The sign-off command's mutant check (``signoff run --only
+lock,design,bench,coverage,mutants`` on commit ca916d8) caught 29 of 30
+mutants and 19 of 20 in control logic. Two survive, and no test was found
+that kills either with legal input:
+
+- Bit 0 of ``grant_tile`` in the line buffer's write arbiter stuck at 1. It
+  moves only the round-robin start, so the line buffer still takes every word
+  of the granted tile, and the bench sees no change in data or throughput.
+- ``wr_rst`` stuck at 0 in ``wr_pending`` of the input FIFO. That FIFO's write
+  reset is an AHB reset or a clear of CTRL.ENABLE. While the acknowledge of
+  its previous flush is high, ``wr_ready`` is 0, so nothing is written, and
+  both resets leave ENABLE at 0, so the write reset is still asserted when the
+  acknowledge falls and the next request rises anyway. Only a clear and a new
+  set of ENABLE within about five fclk cycles would need the pending state,
+  and even then the FIFO it flushes is empty.
 
 Project checks
 --------------
