@@ -281,9 +281,11 @@ are faults found later by simulating the RTL from its ports with legal input.
        no cell and no wire, and extracts again (clean8w: +19.2 ps on the
        flow constraints). One ``make signoff`` from a clean checkout ran
        every stage in one go (clean9) and its sign-off run passed, setup
-       +19.2 ps at SS.
-     - runs records 09, 13, 15, 16 and 17; sign-off runs of eco8, clean8w
-       and clean9
+       +19.2 ps at SS. On clean10, the layout of the RTL of commit ca916d8,
+       the re-route lost 78 ps against the estimate, and the Vt stage left
+       setup at -7.9 ps at SS in high (open, a row of the pending list).
+     - runs records 09, 13, 15, 16, 17 and 18; sign-off runs of eco8,
+       clean8w, clean9 and clean10
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and

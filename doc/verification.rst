@@ -441,7 +441,11 @@ flip-flops at SS). clean9, the database that ``make signoff`` built from a
 clean checkout (runs record 17), gave 454 to 457 ps at the flip-flops and
 472 ps at the mux output at SS, 473 to 478 ps and 485 ps at FF, 112 frames
 without a mismatch, and the same four fclk-leg enable misses in resets
-(-5.3 ps), in 1,892 s at SS and 1,956 s at FF. full2's run of one part at SS gave 446 to 454 ps but
+(-5.3 ps), in 1,892 s at SS and 1,956 s at FF. clean10, the layout of the
+RTL of commit ca916d8 (runs record 18), gave 447 to 455 ps at the flip-flops
+and 470 ps at the mux output at SS, 468 to 474 ps and 483 ps at FF, 112
+frames without a mismatch, and four fclk-leg enable misses in resets
+(-5.6 ps at SS), in 3,055 s and 3,116 s beside other runs. full2's run of one part at SS gave 446 to 454 ps but
 reached only 34 switches in 5,400 s.
 
 The four parts of a corner ran side by side at one thread each, at about 23 ns
@@ -571,12 +575,15 @@ Results
    eco8, final netlist   PASS, 262 s        PASS, 126 s        FAIL, 16 s         PASS, 105 s
    clean9, final         PASS, 129 s        PASS, 57 s         FAIL, 12 s         PASS, 90 s
    netlist
+   clean10, final        PASS, 291 s        PASS, 145 s        FAIL, 18 s         PASS, 151 s
+   netlist
    ====================  =================  =================  =================  =================
 
 The netlist rows are for ``build/flow/results/1_2_yosys.v`` and
 ``build/eco/results/6_final.v`` of full2, and the final netlists of full4
-(release 1.0), eco8 (release 1.1) and clean9 (``make signoff`` from a clean
-checkout, runs record 17), where the failing start again reads
+(release 1.0), eco8 (release 1.1), clean9 (``make signoff`` from a clean
+checkout, runs record 17) and clean10 (the RTL of commit ca916d8, runs record
+18), where the failing start again reads
 ``strm_ready`` unknown from 495.118 ns. Run times depend on the load of the
 machine; a second run of the final netlist through ``make four-state-netlist``
 took 206, 121, 19 and 110 s. Every passing start made 7,992 fclk

@@ -14,9 +14,11 @@ the sign-off configuration holds as a goal and the flow now holds as a fixed
 core. A review found that die under the outline's 2:1, so the core was
 reshaped at the same area to 373.140 x 182.520 um in a die of 377.460 x
 186.840 um (2.02:1, 70,525 um2), from place-3 on (record 08). From there an RTL change needs a reason from a report, a review or a
-failing test. The one change since is the AHB reset copy's input, held at 1 in
-test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
-(record 05); full1 and full2 were built from it.
+failing test. The first change since is the AHB reset copy's input, held at 1
+in test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
+(record 05); full1 and full2 were built from it. The second, commit ca916d8,
+mends three output and flush faults that directed tests show (design review
+rows 33 to 35); clean10 was built from it (record 18).
 
 .. list-table:: Run table
    :header-rows: 1
@@ -222,6 +224,15 @@ test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
      - 0
      - 11,925 (76,737 cells)
      - `One make signoff from a clean checkout, every stage: clean9 <17_clean_signoff.rst>`_
+   * - clean10
+     - the stages of ``make signoff`` by hand on the RTL of ca916d8 (output and flush fixes), six threads: flow, ECO and Vt stages, sign-off run ``SIGNOFF FAIL`` on slack and record (27 checks passed), every project check
+     - high -7.9 (16 endpoints), low +239.9, shift +775.3
+     - -65.9 in high
+     - +1.1 at FF in every mode; +23.1 at SS
+     - 0 (flow's global route)
+     - 0
+     - 12,003 (77,780 cells)
+     - `The output and flush fixes, rebuilt: clean10 <18_output_fixes_rebuild.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2

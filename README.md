@@ -9,8 +9,8 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed floorplan of clean9, the head's `make signoff` from a clean checkout
-(`runs/17_clean_signoff.rst`), 377.5 x 186.8 um. The lanes and the coefficient column stand in the west, the
+*Routed floorplan of clean10, the layout of the RTL of commit ca916d8
+(`runs/18_output_fixes_rebuild.rst`), 377.5 x 186.8 um. The lanes and the coefficient column stand in the west, the
 pipes between them and line-buffer column 0, the line buffer's write-data and
 read registers in the two channels, and the output FIFO and stage at the east
 edge. The dark red lines are the dclk tree's first four levels: the spine runs
@@ -18,36 +18,38 @@ east from the mux through channels A and B. Cells are shaded by unit, the
 macros' pin edges are dark. Drawn by `flow/layout_picture.py --levels 4` from
 the routed DEF.*
 
-**Finch-DEC is not signed off.** `make signoff FLOW_THREADS=6 CORES=8` from a
-clean checkout of commit fc4c472 (run clean9, `runs/17_clean_signoff.rst`)
-builds the block through the flow, the ECO stage and the Vt stage in one go,
-and its sign-off run (`signoff run` in every mode) gives `SIGNOFF PASS`: 28
-checks passed, among them slack, clocks, electrical, equivalence, crossings,
-gate-level simulation, LVS, DRC, IR drop and power. Three of the project's own
-checks still fail, and each is a row of `signoff/pending` with its figure: the
-dclk, fclk and test_clk trees miss the 80 ps skew limit by 11 to 30 ps, and
-dclk in low and test_clk miss the 350 ps insertion limit by 25 and 29 ps; the
-switching run with the routed delays finds dclk low phases of 454 ps at SS
-against 500 ps, from duty-cycle distortion of the 1 GHz clock path; and the
-four-state check on the gate-level netlist fails in its start with dpll_clk
-stopped high, which the specification excludes.
+**Finch-DEC is not signed off.** clean10 is the layout of the RTL of commit
+ca916d8, which mends the three output and flush faults of design review rows
+33 to 35 (`runs/18_output_fixes_rebuild.rst`). It was built by the stages of
+`make signoff` run by hand with the same targets, the flow at six threads and
+the project checks beside the sign-off run. Its sign-off run (`signoff run` in
+every mode) ends `SIGNOFF FAIL` on two checks, now rows of `signoff/pending`:
+setup at SS in high misses by 7.9 ps on 16 lane parse-loop endpoints, and the
+record check finds `runs/signoff.csv` still holding clean9's figures. Every
+other check passes,
+among them clocks, electrical, equivalence, crossings, gate-level simulation,
+LVS, DRC, IR drop and power. Three of the project's own checks still fail, each
+a row of `signoff/pending` with its figure: the dclk, fclk and test_clk trees
+miss the 80 ps skew limit by 12 to 47 ps and the 350 ps insertion limit by up
+to 33 ps; the switching run with the routed delays finds dclk low phases of
+447 to 455 ps at SS against 500 ps, from duty-cycle distortion of the 1 GHz clock
+path; and the four-state check on the gate-level netlist fails in its start
+with dpll_clk stopped high, which the specification excludes.
 
-Release 1.1 (eco8, below) came from the same flow stages, whose results
-matched clean8's up to global routing, and fails the same three project
-checks. clean9's detailed
-route repeated clean8's (`runs/16_clean_rebuild.rst`) in every figure
-compared, where full4's had differed, and after the ECO's re-route a lane's
-parse loop missed setup by 8.8 ps until the Vt stage swapped 39 cells on it
-(+19.2 ps).
+clean9 (`runs/17_clean_signoff.rst`, commit fc4c472) and release 1.1 (eco8,
+below) passed the sign-off run, but hold the RTL before ca916d8, with the three
+faults. On clean10 the ECO stage's re-route cost the lane parse loops 78 ps
+against its estimate, where clean9 lost 29 ps, and the Vt stage recovered all
+but 7.9 ps of it. The parse loop's placement buffer of fanout 84 is the cause
+that remains (Open work).
 
 ## Targets and results
 
-Figures come from clean9 (commit fc4c472), its sign-off run and the project
-checks that `make signoff` ran on its routed database, unless the row says
-otherwise; `runs/signoff.csv` holds the main figures, written by a second
-sign-off run on the same database with `--record`. Every figure that
-touches an SRAM macro rests on the macros' typical-only timing views and is an
-estimate.
+Figures come from clean10 (the RTL of commit ca916d8), its sign-off run and
+the project checks run on its final database (`runs/18_output_fixes_rebuild.rst`),
+unless the row says otherwise. `runs/signoff.csv` still holds clean9's figures
+(a pending row). Every figure that touches an SRAM macro rests on the macros'
+typical-only timing views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,28 +57,28 @@ estimate.
 | Fixed latency | first pixel 4 pclk cycles after the strobe, every line | met on every line of every run | all bench runs |
 | Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 70,708 synthesized, 76,737 placed without fill and taps | signoff `size`, `placement` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors in `doc/verification.rst`) | signoff `mutants` |
+| Cells | planned 50,000, ceiling 100,000 | 71,035 synthesized, 77,780 placed without fill and taps | signoff `size`, `placement` |
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um | `make check-floorplan`; goal `die_area_um2` |
-| Utilization | 52% at RTL freeze | 52.32% routed (cells and taps 12,164 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
-| SLVT share | at most 25% of instances | 8.0% (6,801 of 84,946) | `make check-vt` |
-| Insertion delay | at most 350 ps each clock | dclk 350.0 ps (374.5 ps in low), fclk 311.2 ps, pclk 275.9 ps, test_clk 378.7 ps (eco8: dclk 348.5 ps; full4: 362.6 ps; full3, old tree: 433.3 ps) | `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | dclk 103.6 ps (106.7 ps in low), fclk 90.8 ps, pclk 54.1 ps, test_clk 110.0 ps (eco8: dclk 102.3 ps; full4: 104.7 ps; full3: 209.5 ps) | `make flow-check-clocks` |
-| Clock slew | under 60 ps at TT | none of 17,049 clock pins over, worst 47.9 ps (full4: 2 pins at 76.6 ps; full3: 271 pins) | signoff `clocks` |
-| Port registers | dclk's within 50 ps of the clock's mean | 25.8 ps at most (full3: 63.6 ps) | signoff `clocks` |
-| Hold cells | about 4,000 planned | 3,874 (1,900 at the clock-tree stage, 1,139 at global route, 835 of the ECO stage's 987 new cells; full3 8,160, full2 15,246) | flow and ECO logs |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 648,398 um of wire, no M8 or M9 signal wire | signoff `routing` |
+| Utilization | 52% at RTL freeze | 52.43% routed (cells and taps 12,242 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
+| SLVT share | at most 25% of instances | 6.8% (5,845 of 85,989) | `make check-vt` |
+| Insertion delay | at most 350 ps each clock | dclk 364.1 ps (377.8 ps in low), fclk 313.3 ps, pclk 265.9 ps, test_clk 382.9 ps (clean9: dclk 350.0 ps) | `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | dclk 117.7 ps (119.6 ps in low), fclk 92.1 ps, pclk 46.3 ps, test_clk 126.6 ps (clean9: dclk 103.6 ps) | `make flow-check-clocks` |
+| Clock slew | under 60 ps at TT | none over, worst 47.7 ps | signoff `clocks` |
+| Port registers | dclk's within 50 ps of the clock's mean | 38.7 ps at most, over every clock | signoff `clocks` |
+| Hold cells | about 4,000 planned | 2,881 (705 at the clock-tree stage, 1,546 at global route, 630 in the ECO stage) | flow and ECO logs |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 654,455 um of wire, no M8 or M9 signal wire | signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC clean (deck on 145 of 722 windows); LVS passes by connectivity | signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high +19.2 ps, low +257.7 ps, shift +788.4 ps (before the Vt stage: high -8.8 ps; full4: -4.9 ps) | signoff `slack` |
-| Hold | no negative slack | FF +5.8 ps in high and low, +3.5 ps in shift; SS +29.8 ps (full4: FF -16.7 ps) | signoff `slack` |
-| Slew | Liberty's 320 ps | none over, worst 303.6 ps at SS (full4: 14 pins over at SS) | signoff `electrical` |
-| Static IR drop | 3% per rail | 1.51% on VDD (10.5 mV), 1.49% on VSS, fed at the M9 straps | signoff `ir` |
+| Setup, SS | no negative slack | **high -7.9 ps** on 16 lane parse-loop endpoints (pending row), low +239.9 ps, shift +775.3 ps (clean9: high +19.2 ps) | signoff `slack` |
+| Hold | no negative slack | FF +1.1 ps in every mode; SS +23.1 ps | signoff `slack` |
+| Slew | Liberty's 320 ps | none over | signoff `electrical` |
+| Static IR drop | 3% per rail | 1.50% on VDD (10.5 mV), fed at the M9 straps | signoff `ir` |
 | Power | no target | 107.6 mW at the workload, 82.5 mW of it in the macros' stated figures | signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | signoff `equiv`, `gatesim` |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL and routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 454 to 457 ps at the flip-flops at SS (473 to 478 ps at FF; eco8: 451 to 459 ps at SS), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist at zero delay: not measured on clean10, because its Verilator compile stopped at the check's 1,800 s limit on the loaded machine (clean9: 100 switches, 500 ps, 108 frames exact). Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 447 to 455 ps at the flip-flops at SS (468 to 474 ps at FF; clean9: 454 to 457 ps at SS), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: none in three starts, `strm_ready` unknown from 495.118 ns with dpll_clk stopped high (outside the specification) | `make four-state`, `make four-state-netlist` |
-| Scan | 16 chains, every bit arrives | 16 chains, 17,030 flops (191 to 1,125 a chain), 1,285 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
-| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on clean9's views (and on eco8's, release 1.1): all twelve worst slacks equal sign-off's, model inputs within 0.02 ps of the block and outputs up to 1.3 ps early | `make handoff-check` |
+| Scan | 16 chains, every bit arrives | 16 chains, 17,043 flops (195 to 1,128 a chain), 1,288 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
+| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on clean10's views: all twelve worst slacks equal sign-off's, the setup miss of -7.9 ps in high at SS among them (release 1.1's views are eco8's) | `make handoff-check` |
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
@@ -99,6 +101,9 @@ clean9, one `make signoff` from a clean checkout of commit fc4c472 with every
 stage, gave the same figures as clean8w; `signoff run --release` on its
 database also gives `SIGNOFF PASS` (`runs/17_clean_signoff.rst`), but release
 1.1 stays eco8, whose views and integration notes were not redone on clean9.
+eco8 and clean9 hold the RTL before commit ca916d8, so release 1.1 has the
+three output and flush faults of design review rows 33 to 35; clean10, which
+has the fixes, misses setup and is not released.
 
 | Item | Where |
 |---|---|
@@ -119,12 +124,18 @@ outline was reshaped once since, for a review finding (`doc/design_review.rst`,
 row 21): the frozen die of 374.436 x 188.460 um had an aspect of 1.987:1, under
 the 2:1 that the outline needs, so the core became 373.140 x 182.520 um in a die
 of 377.460 x 186.840 um (2.02:1, 70,525 um2, within the `die_area_um2` goal of
-70,567 um2 that the limits now hold). One RTL change has been made since freeze: the dclk mux's AHB reset copy takes its input held
+70,567 um2 that the limits now hold). Two RTL changes have been made since freeze. The dclk mux's AHB reset copy takes its input held
 at 1 in test mode (`rtl/finch_clock_mux.sv`), for the sign-off report on eco-3,
 where the shift setup check from `ahb_hresetn` to that copy missed by 658 ps
-(`runs/05_macro_pins_and_route.rst`). The bench, the four-state check and the
-switching simulation were run again on the changed RTL and pass; the shift
-setup check now passes.
+(`runs/05_macro_pins_and_route.rst`). Commit ca916d8 then mended three faults
+that simulations of the RTL from its ports showed (design review rows 33 to
+35): the output stage now leaves synchronization while the output FIFO
+flushes, and keeps the next frame when a line strobe comes after a frame's last
+line, and each side of the asynchronous FIFOs announces a pending flush
+request at once. Each fault has a directed test in the `reset_dclk` or
+`underflow` run that fails on the earlier RTL. The bench, coverage, mutants,
+the four-state check and the switching simulation pass on the changed RTL, and
+clean10 is its layout (`runs/18_output_fixes_rebuild.rst`).
 
 ## Building
 
@@ -178,14 +189,16 @@ holds the placed design to the floorplan rules.
 
 Each layout item is also a row of `signoff/pending`, with its figure. full2,
 full3 and full4 are the three routed attempts at closure, eco8 is full4
-after the ECO stage, and clean9 is the head's `make signoff` from a clean
-checkout.
+after the ECO stage, clean9 is `make signoff` from a clean checkout of
+fc4c472, and clean10 is the layout of the RTL of ca916d8.
 
 - Clock trees: the new structure (`runs/10_clock_structure.rst`) took dclk
   from 433 and 210 ps (full3) to 349 and 102 ps in high in eco8, where the
   synchronizer's leaf buffer sped up the dpll leg's gate (clean9: 350 and
   104 ps); in low dclk is still 375 and 107 ps, fclk's skew 91 ps and
-  test_clk 379 and 110 ps (clean9). The port net
+  test_clk 379 and 110 ps (clean9). clean10 reads dclk 364 and 118 ps in
+  high, 378 and 120 ps in low, fclk's skew 92 ps and test_clk 383 and
+  127 ps. The port net
   to the mux (59 ps against a budget of 30), the mux's position west of the
   sinks' middle and the chained spine are the causes left (design review rows
   28, 29 and 31).
@@ -203,13 +216,14 @@ checkout.
 - The fclk leg's clock-gate enable misses its setup window by 5.4 ps at SS in
   four resets of the timed switching run (counted, not a failure of the run's
   output).
-- The detailed route differed between full4 and clean8 at the same thread
-  count (clean9 repeated clean8's), and the lane parse loop's two placement
-  buffers of fanout 77 and 84 make its setup slack depend on it (clean8: 32 ps
-  slower across the two nets than eco8). The Vt stage closes that on the
-  routed database (clean9: -8.8 to +19.2 ps with 39 swaps); buffering those
-  nets into trees at placement, or a second copy of the lane's `offset`
-  register, would remove the cause, and neither has been tried.
+- Setup at SS in high misses by 7.9 ps on clean10. The lane parse loop's
+  placement buffers of fanout 77 and 84 make its slack depend on the detailed
+  route (clean8: 32 ps slower across the two nets than eco8), and on clean10
+  the ECO's re-route lost 78 ps there against its estimate. The Vt stage
+  recovered -63.3 to -7.9 ps with 253 swaps and found no further twin (clean9:
+  -8.8 to +19.2 ps with 39 swaps). Buffering those nets into trees at
+  placement, or a second copy of the lane's `offset` register, would remove
+  the cause, and neither has been tried.
 - A second ECO round on the ECO's own database stops in `repair_design` with
   RSZ-0074 (a net whose stored global route reaches one of its two pins).
 - The ECO stage's delay-cell step for hold endpoints that the repair leaves
