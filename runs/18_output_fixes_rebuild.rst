@@ -170,11 +170,13 @@ four-state``) ran on the RTL of ca916d8 while the flow was routing.
    scan-flush                      pass    16 chains, 17,043 flops, 1,288 cycles
    switching (RTL)                 pass    100 switches, shortest phase 500 ps,
                                            108 frames, no mismatch (65 s)
-   switching-netlist-zero-delay    fail    no result: the Verilator compile
-                                           stopped at the check's 1,800 s limit
-                                           while eight timed simulations and the
-                                           sign-off run shared the machine
-                                           (clean9: 874 s unloaded)
+   switching-netlist-zero-delay    pass    100 switches, shortest phase 500 ps at
+                                           ``u_dclk_or/Y``, 108 frames, no mismatch
+                                           (second run: compile 1,649 s, simulation
+                                           1,084 s; the first run's compile stopped
+                                           at the check's 1,800 s limit while eight
+                                           timed simulations and the sign-off run
+                                           shared the machine)
    switching-netlist               fail    SDF delays, 100 switches a corner:
                                            shortest low phase 447 ps at SS and
                                            468 ps at FF at the quarter flip-flops

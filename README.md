@@ -75,7 +75,7 @@ typical-only timing views and is an estimate.
 | Static IR drop | 3% per rail | 1.50% on VDD (10.5 mV), fed at the M9 straps | signoff `ir` |
 | Power | no target | 107.6 mW at the workload, 82.5 mW of it in the macros' stated figures | signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | signoff `equiv`, `gatesim` |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist at zero delay: not measured on clean10, because its Verilator compile stopped at the check's 1,800 s limit on the loaded machine (clean9: 100 switches, 500 ps, 108 frames exact). Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 447 to 455 ps at the flip-flops at SS (468 to 474 ps at FF; clean9: 454 to 457 ps at SS), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact (a second run; the first one's compile hit the check's 1,800 s limit on the loaded machine). Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 447 to 455 ps at the flip-flops at SS (468 to 474 ps at FF; clean9: 454 to 457 ps at SS), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: none in three starts, `strm_ready` unknown from 495.118 ns with dpll_clk stopped high (outside the specification) | `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,043 flops (195 to 1,128 a chain), 1,288 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
 | Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on clean10's views: all twelve worst slacks equal sign-off's, the setup miss of -7.9 ps in high at SS among them (release 1.1's views are eco8's) | `make handoff-check` |
