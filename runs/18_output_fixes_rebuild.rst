@@ -18,8 +18,10 @@ and the whole fitted the time at hand: ``make flow-final FLOW_THREADS=6``,
 then ``make flow-eco`` (the ECO stage, its report and the Vt stage), then the
 sign-off run (``signoff run signoff/finch_dec.toml -j 8 -D
 final=build/eco/results``) beside the project checks, each with the targets
-and arguments that ``make signoff`` gives them, and last ``make -j4 handoff``
-and ``make handoff-check``. The RTL, constraints and flow scripts were those of
+and arguments that ``make signoff`` gives them. The hand-off views were made
+by ``make -j3 handoff`` beside the sign-off run, completed with the switching
+result by a second ``make handoff`` once that run ended, and checked by
+``make handoff-check`` after the sign-off run. The RTL, constraints and flow scripts were those of
 commit ca916d8, unchanged up to the commit of this record, and the sign-off
 configuration that of commit 354ffe4. The flow started at 11:44 UTC.
 
