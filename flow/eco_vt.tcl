@@ -43,7 +43,7 @@ set holds_before [lmap {setup hold} [worst_slacks] {set hold}]
 # Swaps
 # find_timing_paths takes its slack bound in the constraints' unit (ps), while a path's slack reads in seconds.
 # Each round takes the paths under the margin and swaps every LVT logic cell on them that has an SLVT twin. Clock
-# cells, flip-flops, latches and clock gates keep their masters, so the trees and the hold repair stay as built.
+# cells, flip-flops, latches and clock gates keep their masters here, so the trees and the hold repair stay as built.
 set swaps {}
 for {set round 1} {$round <= 10} {incr round} {
   set paths [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -79,6 +79,50 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
 }
+
+# Flip-flops
+# Paths still under the margin once no logic cell on them has a twin get SLVT twins of their launching and capturing
+# flip-flops: a shorter clock-to-output at the start and a shorter setup time at the end (clean10: 16 endpoints of a
+# lane's parse loop at -7.9 ps, all through one offset register; runs record 19). A flip-flop's twin has the same
+# footprint and pins, scan pins among them, and a clock pin of 0.48 fF against 0.46 fF (SS), so the clock
+# trees stay as built. Latches and clock gates keep their masters, and the hold check below covers the early paths
+# from and to every swapped flip-flop.
+set flop_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_VT_SETUP_MARGIN)]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach path $paths {
+    set points [get_property $path points]
+    foreach point [list [lindex $points 0] [lindex $points end]] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm == "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_L $name] || ![regexp {^(SDF|DFF)} $name] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set twin [$db findMaster [regsub {_L$} $name _SL]]
+      if {$twin == "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      dict set swaps [$inst getName] [list $name [$twin getName]]
+      incr round_swaps
+      incr flop_swaps
+    }
+  }
+  report_slacks "flip-flop round $round, $round_swaps flip-flops swapped"
+  if {$round_swaps == 0} {
+    break
+  }
+}
+utl::report "ECO Vt: $flop_swaps flip-flops swapped to SLVT"
 
 # Hold
 # A faster cell shortens the early paths through it as well. The swaps stay only if the worst hold slack at each
