@@ -45,10 +45,13 @@ else
   # Compile
   # The kit models' specify blocks are ignored, so every cell has zero delay. Verilator's warnings about the kit
   # models and the netlist are style only; any error still stops the build.
+  # The routed netlist's compile took 1,649 s on a busy machine (runs record 18) and stopped at a limit of 1,800 s
+  # twice while sign-off runs shared the machine (records 18 and 19), so the limit is an hour. A compile that reaches
+  # it still fails the check.
   rm -rf "$build/obj"
   start=$(date +%s)
   status=0
-  timeout 1800 verilator --binary --timing -DNETLIST --top-module finch_switch_tb -Wno-fatal -Wno-lint -Wno-style \
+  timeout 3600 verilator --binary --timing -DNETLIST --top-module finch_switch_tb -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -Wno-ZERODLY --x-assign fast --x-initial fast --threads 1 --build-jobs 4 -CFLAGS -O2 \
     -Mdir "$build/obj" "$repo/tests/switching/finch_switch_tb.sv" "$netlist" "$repo"/sim/*.v \
     -f "$build/netlist_cells.f" > "$build/compile.log" 2>&1 || status=$?
