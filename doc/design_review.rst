@@ -7,8 +7,8 @@ the specification, and the bench run or flow run that covers it. Rows 16 to 20
 come from a second review of the plan. Their tests were also run on copies of
 the design with each fault put back, and row 16 notes that its test did not
 fail there. Rows 21 to 27 come from the first full run and its sign-off run,
-and rows 28 to 32 from a review of the changed floorplan and clock sections by
-a reviewer given only the statement of work and those sections. Rows 33 to 36
+and rows 28 to 32 from a review of the changed floorplan and clock sections
+against the statement of work alone. Rows 33 to 36
 are faults found later by simulating the RTL from its ports with legal input.
 
 .. list-table:: Findings
@@ -282,10 +282,15 @@ are faults found later by simulating the RTL from its ports with legal input.
        flow constraints). One ``make signoff`` from a clean checkout ran
        every stage in one go (clean9) and its sign-off run passed, setup
        +19.2 ps at SS. On clean10, the layout of the RTL of commit ca916d8,
-       the re-route lost 78 ps against the estimate, and the Vt stage left
-       setup at -7.9 ps at SS in high (open, a row of the pending list).
-     - runs records 09, 13, 15, 16, 17 and 18; sign-off runs of eco8,
-       clean8w, clean9 and clean10
+       the re-route lost 78 ps against the estimate, and the logic swaps
+       left setup at -7.9 ps at SS in high. The stage now also swaps the
+       launching and capturing flip-flops of the paths still under the
+       margin (22 on clean10), and the sign-off run of the result
+       (clean10f) passed, setup +8.0 ps at SS. The route-dependent parse
+       loop that these stages keep repairing is open (Open work of the
+       README).
+     - runs records 09, 13, 15, 16, 17, 18 and 19; sign-off runs of eco8,
+       clean8w, clean9, clean10 and clean10f
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and

@@ -10,17 +10,16 @@ Its behaviour at the ports is in the Finch-DEC interface specification, and its
 clocking and floorplan in the Finch-DEC specification.
 
 Every layout and timing figure below names the run it was measured on. The
-release 1.1 database is eco8: full4, the routed database that ``make signoff``
-built from commit 108366e, after the ECO stage, which added 1,011 cells and
-routed the block again. Timing figures, the checks of the views and the known
-limits come from eco8, its sign-off run and the views that ``make handoff``
-wrote from it. The ECO moves no pin, strap or macro, so the outline, pin,
-supply and scan tables keep full4's figures, and eco8's LEF check, sign-off
-run and scan flush gave the same outline, pins, IR drop, power and chains. The
-models' clock-tree paths and the reference registers of the port budgets were
-read on full4 and not again on eco8. A figure from full2 or full3, the earlier
-routed runs, says so. ``make handoff-check`` prints the same figures for any later run
-(see Checks of the views).
+release 1.2 database is clean10f: clean10, the layout that the stages of ``make
+signoff`` built from the RTL of commit ca916d8, after a Vt stage that swapped
+22 of its flip-flops to SLVT, which moved no cell and no wire. Timing figures,
+the scan chains, the checks of the views and the known limits come from
+clean10f, its sign-off run and the views that ``make handoff`` wrote from it.
+The outline, pin and supply tables give full4's figures, the earlier layout of
+release 1.0; clean10f's LEF check and sign-off run gave the same outline, pin
+positions and straps. A figure from full2 or full3, earlier routed runs, says
+so. ``make handoff-check`` prints the same figures for any later run (see
+Checks of the views).
 
 Outline and pins
 ----------------
@@ -87,7 +86,7 @@ the block and the top grid together, since their drops add. Sign-off analyses
 the block alone, at 0.70 V with every M9 strap as an ideal source, so the top
 grid has what the block leaves of the 3%.
 
-.. table:: Static IR drop of the block (sign-off run of full4)
+.. table:: Static IR drop of the block (sign-off run of clean10f)
 
    ==============================  ===================================================
    Item                            Figure
@@ -95,12 +94,12 @@ grid has what the block leaves of the 3%.
    each 256x256 macro (eight)      6.8 mW, its own typical Liberty power at the
                                    workload's activity
    each 128x64 macro (four)        7.0 mW, the same
-   standard cells                  25.0 mW, the workload's activity, cell by cell
+   standard cells                  25.1 mW, the workload's activity, cell by cell
    total                           107.6 mW
-   worst drop, VDD                 10.5 mV, 1.51% of 0.70 V, at the coefficient
+   worst drop, VDD                 10.5 mV, 1.50% of 0.70 V, at the coefficient
                                    macro of tile 1
    worst drop, VSS                 10.4 mV, 1.49%, at the same macro
-   left for the top grid           1.49% on VDD, 1.51% on VSS
+   left for the top grid           1.50% on VDD, 1.51% on VSS
    ==============================  ===================================================
 
 Note that the analysis took the macros' own figures, 82.5 mW in all, and not
@@ -153,14 +152,15 @@ STATUS.FCLK_LEG reads 1. A read with its address phase at one of the first two
 fclk edges after the release does not count, because the fclk leg is open for
 those two cycles after every AHB reset, whatever LOW_RATE holds.
 
-On full4's routed netlist at zero delay (``make
+On clean10f's routed netlist at zero delay (``make
 switching-netlist-zero-delay``) the live switching simulation made 100
 switches with no dclk phase under 500 ps and output that matched the reference
 model after every switch. With the routed delays (``make switching-netlist``,
 100 switches at SS and 100 at FF) the output again matched after every switch,
 but dclk misses the 500 ps limit in every high-rate cycle, not only at a
-switch. On eco8 its low phase is 472 ps at the mux output and 451 to 459 ps at
-the flip-flops at SS (485 and 473 to 477 ps at FF), from duty-cycle distortion of
+switch. On clean10f its low phase is 470 ps at the mux output and 447 to
+455 ps at the flip-flops at SS (483 and 468 to 474 ps at FF), from duty-cycle
+distortion of
 the 1 GHz path through the mux and the tree. No phase around a switch was
 shorter than these (see Known limits).
 
@@ -183,17 +183,17 @@ the registers of that clock only. dclk is generated inside the block and no
 functional port is timed on it, so its registers count under neither dpll_clk
 nor fclk, and the dpll_clk figure covers only the dclk mux's flip-flops on that
 clock. The specification's limit is 350 ps for each clock, for dclk counted
-from the source ports through the mux. On eco8 dclk in low and test_clk miss
-it, while fclk and pclk meet it (see Known limits).
+from the source ports through the mux. On clean10f dclk and test_clk miss it,
+while fclk and pclk meet it (see Known limits).
 
-.. table:: Clock-tree paths of the models, rising edge (run full4, ps)
+.. table:: Clock-tree paths of the models, rising edge (run clean10f, ps)
 
    ==========  ===============  ===============
    Port        SS, min to max   FF, min to max
    ==========  ===============  ===============
-   fclk        227 to 291       164 to 196
-   pclk        228 to 256       160 to 178
-   dpll_clk    39 to 43         33 to 36
+   fclk        228 to 293       164 to 192
+   pclk        226 to 248       160 to 177
+   dpll_clk    57 to 60         41 to 43
    ==========  ===============  ===============
 
 The high-rate and low-rate models give the same paths. The models leave out
@@ -269,19 +269,21 @@ domain's registers, not at the clock port. Sign-off takes as reference, at each
 corner, the register whose clock arrives nearest its domain's mean, and the
 hand-off constraints name the same register for each mode and corner.
 
-.. table:: Reference registers of the port budgets (sign-off run of full4, clock latency in ps)
+.. table:: Reference registers of the port budgets (hand-off constraints of clean10f; the domain's mean clock arrival in the sign-off run, ps)
 
    ========  ============================================================  =====  =====
    Clock     Register (clock pin), SS / FF                                 SS     FF
    ========  ============================================================  =====  =====
-   fclk      ``u_in_fifo.memory[13][25]`` / ``u_in_fifo.memory[7][14]``    256.4  181.6
-   pclk      ``u_output.read_data[63]`` / ``u_output.pix_data[62]``        247.0  173.9
-   dclk      ``g_tile[1].u_tile.g_lane[0].u_lane.load_block[111]`` /       307.2  209.2
-             ``g_tile[1].u_tile.u_pipe.alpha_store[1][0]`` (high rate)
-   dclk      the same registers (low rate)                                 317.9  213.8
-   test_clk  ``g_tile[0].u_tile.g_lane[1].u_lane.stream[14]`` /            321.4  217.1
-             ``g_tile[2].u_tile.g_lane[1].u_lane.load_block[104]``
+   fclk      ``u_in_fifo.memory[14][33]`` / ``u_in_fifo.memory[13][40]``   254.1  181.5
+   pclk      ``u_output.slot_left[4]`` / ``u_output.slot_active``          245.0  173.4
+   dclk      ``g_tile[3].u_tile.u_pipe.alpha_stage[3]`` /                  298.9  201.5
+             ``g_tile[0].u_tile.u_pipe.alpha_store[7][1]`` (high rate)
+   dclk      the same registers (low rate)                                 311.7  210.4
+   test_clk  ``g_tile[1].u_tile.u_pipe.previous_valid`` /                  314.6  213.2
+             ``g_tile[3].u_tile.g_lane[0].u_lane.buffer_q[0]``
    ========  ============================================================  =====  =====
+
+Each register is the one whose clock arrives nearest the mean of its domain.
 
 No port path of the block starts or ends at a macro, so the port timing does not
 rest on the SRAM models.
@@ -293,20 +295,20 @@ The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every stage
 inverts, because the kit's scan flip-flop has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains (run full4)
+.. table:: Scan chains (run clean10f)
 
    ==============================  =========  ===========================
    Chains                          Tree       Length (flip-flops)
    ==============================  =========  ===========================
    0 to 2, 4 to 12, 14, 15         dclk       1,122 or 1,123 each
-   3                               fclk       1,125
-   13                              pclk       191
+   3                               fclk       1,128
+   13                              pclk       195
    ==============================  =========  ===========================
 
 The chain list in the hand-off gives each chain's length, first and last
-flip-flop, 17,030 flip-flops in all. A load therefore takes 1,125 shift cycles,
-11.25 us at 100 MHz. On full4's routed netlist ``make scan-flush`` shifted
-through all 16 chains in 1,285 cycles, and every chain delivered its measured
+flip-flop, 17,043 flip-flops in all. A load therefore takes 1,128 shift cycles,
+11.28 us at 100 MHz. On clean10f's routed netlist ``make scan-flush`` shifted
+through all 16 chains in 1,288 cycles, and every chain delivered its measured
 length with no bit wrong.
 
 ``test_mode`` is 1 throughout test. It passes test_clk to the fclk and pclk
@@ -444,11 +446,11 @@ The ports that no register uses or drives (``ahb_haddr[1:0]``,
 ``ahb_hrdata[31:16]``, ``ahb_hreadyout`` and ``ahb_hresp``) have no arcs in the
 models, and the check requires that the block has no path there either.
 
-For release 1.1 ``make handoff`` wrote eco8's views from its final database,
-and ``make handoff-check`` ran on them against eco8's sign-off run. The check
-gave these results.
+For release 1.2 ``make handoff`` wrote clean10f's views from its final
+database, and ``make handoff-check`` ran on them against clean10f's sign-off
+run. The check gave these results.
 
-.. table:: Checks of eco8's views
+.. table:: Checks of clean10f's views
 
    =========  ============================================================  =======
    View       Result                                                        Verdict
@@ -459,19 +461,20 @@ gave these results.
    GDS        outline (0, 0) to (377.460, 186.840) equal to the LEF box,    pass
               every layer inside it, 263 of 263 pins labelled inside their
               LEF shape
-   timing     all twelve worst slacks equal to those of eco8's sign-off     pass
-              run, among them setup +9.1 ps in high at SS and hold
-              +3.6 ps at FF in shift
-   models     every input within 0.02 ps and every output 0.2 to 1.3 ps     pass
+   timing     all twelve worst slacks equal to those of clean10f's          pass
+              sign-off run, among them setup +8.0 ps in high at SS and
+              hold +1.1 ps at FF in every mode
+   models     every input within 0.02 ps and every output 0.2 to 1.2 ps     pass
               early, at both corners in both modes, with no figure over
               the 5 ps tolerance
    =========  ============================================================  =======
 
-The same check passed on full4's views (release 1.0), where the worst slacks
-were those of full4 (setup -4.9 ps, hold -16.7 ps) and the outputs up to 1.4 ps
-early.
+The same check passed on the views of eco8 (release 1.1), full4 (release 1.0)
+and clean10, where the worst slacks were each run's own (clean10: setup
+-7.9 ps in high at SS) and the outputs up to 1.2 ps (clean10), 1.3 ps (eco8)
+and 1.4 ps (full4) early.
 
-.. table:: Model minus block, high rate, in ps (run eco8, low rate gives the same differences)
+.. table:: Model minus block, high rate, in ps (run clean10f, low rate gives the same differences)
 
    ===================  ================  ======  ======
    Port                 Figure            SS      FF
@@ -482,22 +485,22 @@ early.
    ``strm_ready``       arrival, early    -0.6    -0.6
    ``ahb_hwdata[0]``    required, late    0.0     0.0
    ``ahb_hwdata[0]``    required, early   0.0     0.0
-   ``ahb_hrdata[0]``    arrival, late     -1.2    -1.1
-   ``ahb_hrdata[0]``    arrival, early    -1.1    -1.0
+   ``ahb_hrdata[0]``    arrival, late     -0.5    -0.5
+   ``ahb_hrdata[0]``    arrival, early    -0.5    -0.5
    ``pix_line_start``   required, late    0.0     0.0
    ``pix_line_start``   required, early   0.0     0.0
-   ``pix_data[0]``      arrival, late     -0.6    -0.5
-   ``pix_data[0]``      arrival, early    -0.6    -0.6
+   ``pix_data[0]``      arrival, late     -0.3    -0.3
+   ``pix_data[0]``      arrival, early    -0.3    -0.3
    ===================  ================  ======  ======
 
-The outputs are early at worst on ``ahb_hrdata[12]``, by 1.3 ps at SS (1.4 ps on
-full4). The tool
+The outputs are early at worst on ``ahb_hrdata[1]``, by 1.2 ps at SS (1.3 ps
+on eco8, 1.4 ps on full4). The tool
 takes the output buffer's dependence on its load from the buffer's Liberty
 table, as a lumped load, and so leaves out part of the delay of the wire from
 that buffer to the pin, which grows with the top's load. The models are
-therefore up to 1.3 ps optimistic for setup after the outputs and as much
+therefore up to 1.2 ps optimistic for setup after the outputs and as much
 pessimistic for hold. Against the block with its sign-off derates the models
-differ by 10 to 33 ps, which is the 5% on-chip variation that they leave to
+differ by 10 to 32 ps, which is the 5% on-chip variation that they leave to
 the top.
 
 The models' port wires carry the block's own delay and slew since commit
@@ -548,45 +551,45 @@ set. Each stop was seen once on full3, with the calculator set back to
 Known limits and open items
 ---------------------------
 
-The block is not signed off. Its sign-off run (eco8) passes, and the rows below
-are what the project's own checks still find, from eco8 unless the row says
-otherwise. The models and the SDC carry the timing as it is, so the clock
-figures show at the top too.
+The sign-off run of clean10f passes, but the block does not yet meet its whole
+specification: the rows below are what the project's own checks still find,
+from clean10f unless the row says otherwise. The models and the SDC carry the
+timing as it is, so the clock figures show at the top too.
 
 .. table:: Known limits
 
    ====================================  ======================================================  ===================
    Item                                  Figure                                                  Run
    ====================================  ======================================================  ===================
-   insertion delay (limit 350 ps)        dclk 373.6 ps in low (348.5 ps in high), test_clk       eco8
-                                         377.4 ps, while fclk (312.2 ps) and pclk (275.1 ps)
+   insertion delay (limit 350 ps)        dclk 364.1 ps in high and 377.8 ps in low, test_clk     clean10f
+                                         382.9 ps, while fclk (313.3 ps) and pclk (265.9 ps)
                                          meet it
-   skew (limit 80 ps)                    dclk 102.3 ps (105.4 ps in low), test_clk 108.5 ps,     eco8
-                                         fclk 91.6 ps, while pclk (52.5 ps) meets it
-   live switching, routed delays         dclk low phase of 451 ps at SS and 473 ps at FF at the  eco8
-                                         flip-flops in every high-rate cycle (472 and 485 ps at
+   skew (limit 80 ps)                    dclk 117.7 ps (119.6 ps in low), test_clk 126.6 ps,     clean10f
+                                         fclk 92.1 ps, while pclk (46.3 ps) meets it
+   live switching, routed delays         dclk low phase of 447 ps at SS and 468 ps at FF at the  clean10f
+                                         flip-flops in every high-rate cycle (470 and 483 ps at
                                          the mux output), against 500 ps. 100 switches a
                                          corner, with 112 frames compared and no mismatch
-   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  eco8
+   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  clean10f
                                          the specification excludes, ``strm_ready`` reads
                                          unknown from 495.118 ns
-   hold at FF, smallest slack            +3.6 ps in shift, +9.4 ps in high and low; the top's    sign-off of eco8
-                                         own wires on the block's ports count against the
-                                         models' early figures
+   hold at FF, smallest slack            +1.1 ps in every mode, inside the block                 sign-off of
+                                         (``u_pipe.alpha_stage``); the top's own wires on the    clean10f
+                                         block's ports count against the models' early figures
    SRAM views                            typical only, standing in at SS and FF                  every run
-   timing models, outputs                up to 1.3 ps early against the block (ahb_hrdata[12]),  hand-off of eco8
-                                         because the output tables take the load as lumped
-   timing models                         no on-chip variation, scalar setup and hold checks,     hand-off of eco8
-                                         port wires fitted to the sign-off driver
+   timing models, outputs                up to 1.2 ps early against the block (ahb_hrdata[1]),   hand-off of
+                                         because the output tables take the load as lumped       clean10f
+   timing models                         no on-chip variation, scalar setup and hold checks,     hand-off of
+                                         port wires fitted to the sign-off driver                clean10f
    ====================================  ======================================================  ===================
 
 Release 1.0 (full4) also missed setup at SS in high (-4.9 ps), hold at FF
 (-16.7 ps), the 320 ps slew limit on 14 pins and the 60 ps clock slew on 2
-pins; eco8 meets all four. Four rows of full2's list were already met on
-full4: the die aspect is 2.02, hold in shift at SS has slack (30.3 ps on
-eco8), the dclk port registers lie within 26.2 ps of their clock's mean
-arrival against the limit of 50 ps, and the hand-off carries the switching
-result.
+pins; eco8 (release 1.1) and clean10f meet all four. Four rows of full2's list
+were already met on full4: the die aspect is 2.02, hold in shift at SS has
+slack (23.1 ps on clean10f), the dclk port registers lie within 37.2 ps of
+their clock's mean arrival against the limit of 50 ps (38.7 ps over every
+clock), and the hand-off carries the switching result.
 
 Every figure that rests on the typical-only SRAM view is an estimate: the
 block's internal setup and hold through the macros (timed with twice the

@@ -349,29 +349,29 @@ kinds of delay are inertial, as in the annotated case, so a pulse shorter than
 a gate's delay is filtered at that gate. Escaped names lose their dots and
 brackets (``u_clock_mux__u_dclk_or``), and the script stops if two names meet.
 
-.. table:: Annotation of the timed run (SS and FF alike)
+.. table:: Annotation of the timed run of clean10f (SS and FF alike)
 
    =================================  ===========  ==========================================
    SDF content                        Entries      In the simulation
    =================================  ===========  ==========================================
-   INTERCONNECT to cell and macro     212,646      delayed assignment at each load pin
+   INTERCONNECT to cell and macro     203,583      delayed assignment at each load pin
    pins
    INTERCONNECT to output ports       116          not annotated, zero delay (the testbench
                                                    samples outputs half a pclk period later)
-   IOPATH                             153,997      path parameters, 156,823 paths
-   IOPATH with COND                   139,202      merged into the path, the largest (SS) or
+   IOPATH                             144,521      path parameters, 147,383 paths
+   IOPATH with COND                   139,163      merged into the path, the largest (SS) or
                                                    smallest (FF) delay of the conditions
    of the IOPATH, macro read bits     2,304        one clock-to-output path for each bus,
                                                    218 ps (the macros' typical view)
-   Timing checks                      670,984      not annotated (Icarus runs none)
-   of which on the 1,003 clock gates  18,054       the two leg gates: the testbench's check
+   Timing checks                      674,520      not annotated (Icarus runs none)
+   of which on the 1,172 clock gates  21,096       the two leg gates: the testbench's check
                                                    below; the others: sign-off timing
    =================================  ===========  ==========================================
 
 Icarus runs no timing check, and it turns the kit models' delayed data and
 clock signals into plain copies. Nothing in the simulation therefore checks
-setup, hold, recovery, removal or pulse width on the 17,030 flip-flops and
-1,003 clock gates; these rest on sign-off timing at SS and FF with the same
+setup, hold, recovery, removal or pulse width on the 17,062 flip-flops and
+1,172 clock gates; these rest on sign-off timing at SS and FF with the same
 parasitics, and the pulse widths of dclk are what the run measures. The one
 place where a missed check could itself make a cut phase is the latch of a
 leg gate, so the testbench holds the ENA pin of ``u_fclk_gate`` and
@@ -399,28 +399,32 @@ still records how far it got. The result of both corners is written to
 phase of every measured pin, frames compared, mismatches, the leg gates'
 margins, and what was annotated).
 
-.. table:: Timed runs of eco8's final netlist, release 1.1 (100 switches in four parts, seeds 1 to 4)
+.. table:: Timed runs of clean10f's final netlist, release 1.2 (100 switches in four parts, seeds 1 to 4)
 
    ======================================  ===============  ===============
    Pin or figure                           SS               FF
    ======================================  ===============  ===============
-   dclk at ``u_dclk_or/Y``, high / low     528 / 472 ps     515 / 485 ps
-   northwest flip-flop                     544 / 456 ps     527 / 473 ps
-   northeast flip-flop                     547 / 453 ps     523 / 477 ps
-   southwest flip-flop                     541 / 459 ps     524 / 476 ps
-   southeast flip-flop                     549 / 451 ps     527 / 473 ps
-   fclk leg at ``u_fclk_gate/CLK``         1,002 / 998 ps   1,001 / 999 ps
-   dpll leg at ``u_dpll_gate/CLK``         501 / 499 ps     501 / 499 ps
-   ``u_fclk_gate`` ENA setup / hold        -5.4 / 253.0 ps  1.1 / 133.6 ps
+   dclk at ``u_dclk_or/Y``, high / low     530 / 470 ps     517 / 483 ps
+   northwest flip-flop                     547 / 453 ps     528 / 472 ps
+   northeast flip-flop                     549 / 451 ps     528 / 472 ps
+   southwest flip-flop                     545 / 455 ps     526 / 474 ps
+   southeast flip-flop                     553 / 447 ps     532 / 468 ps
+   fclk leg at ``u_fclk_gate/CLK``         1,001 / 999 ps   1,000 / 1,000
+                                                            ps
+   dpll leg at ``u_dpll_gate/CLK``         501 / 499 ps     502 / 498 ps
+   ``u_fclk_gate`` ENA setup / hold        -5.6 / 232.7 ps  1.5 / 119.5 ps
    margin                                  (4 misses, in
                                            resets)
-   ``u_dpll_gate`` ENA setup / hold        190.5 / 104.2    44.1 / 60.9 ps
+   ``u_dpll_gate`` ENA setup / hold        194.8 / 107.4    46.6 / 61.6 ps
    margin                                  ps
    Switches                                100              100
    Frames compared, mismatches             112, 0           112, 0
-   Run time of the four parts              2,724 s          2,945 s
+   Run time of the four parts              2,833 s          2,748 s
    Result                                  FAIL             FAIL
    ======================================  ===============  ===============
+
+eco8 (release 1.1) read 451 to 459 ps at the flip-flops at SS and 473 to
+477 ps at FF, with the same 112 frames and no mismatch.
 
 Both corners fail the 500 ps limit, and not at a switch. In high rate every
 dclk low phase is short by the duty-cycle distortion of the path from the
@@ -577,13 +581,15 @@ Results
    netlist
    clean10, final        PASS, 291 s        PASS, 145 s        FAIL, 18 s         PASS, 151 s
    netlist
+   clean10f, final       PASS, 251 s        PASS, 115 s        FAIL, 14 s         PASS, 129 s
+   netlist
    ====================  =================  =================  =================  =================
 
 The netlist rows are for ``build/flow/results/1_2_yosys.v`` and
 ``build/eco/results/6_final.v`` of full2, and the final netlists of full4
 (release 1.0), eco8 (release 1.1), clean9 (``make signoff`` from a clean
-checkout, runs record 17) and clean10 (the RTL of commit ca916d8, runs record
-18), where the failing start again reads
+checkout, runs record 17), clean10 (the RTL of commit ca916d8, runs record
+18) and clean10f (release 1.2, runs record 19), where the failing start again reads
 ``strm_ready`` unknown from 495.118 ns. Run times depend on the load of the
 machine; a second run of the final netlist through ``make four-state-netlist``
 took 206, 121, 19 and 110 s. Every passing start made 7,992 fclk

@@ -18,7 +18,8 @@ failing test. The first change since is the AHB reset copy's input, held at 1
 in test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
 (record 05); full1 and full2 were built from it. The second, commit ca916d8,
 mends three output and flush faults that directed tests show (design review
-rows 33 to 35); clean10 was built from it (record 18).
+rows 33 to 35); clean10 was built from it (record 18), and clean10f, release
+1.2, is clean10 after a Vt stage that also swaps flip-flops (record 19).
 
 .. list-table:: Run table
    :header-rows: 1
@@ -233,6 +234,15 @@ rows 33 to 35); clean10 was built from it (record 18).
      - 0
      - 12,003 (77,780 cells)
      - `The output and flush fixes, rebuilt: clean10 <18_output_fixes_rebuild.rst>`_
+   * - clean10f
+     - ``make flow-eco-vt`` with the Vt stage's flip-flop phase (commit fef9f70) on clean10's final database: 22 flip-flops to SLVT; sign-off run with ``--record`` (28 checks passed), ``--release`` run, every project check; release 1.2
+     - high +8.0, low +239.9, shift +775.3
+     - 0
+     - +1.1 at FF in every mode; +23.1 at SS
+     - 0 (flow's global route)
+     - 0
+     - 12,003 (77,780 cells)
+     - `Flip-flops in the Vt stage: clean10f <19_flipflop_vt.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2
