@@ -106,15 +106,21 @@ again at the same thread counts, which was not tried.
 | Views | `make handoff` on clean10f's database: GDS, LEF, scan netlist and chain list, SPEF, SDC for each mode and corner, Liberty for high and low at SS and FF with early companions, the switching result, and a manifest with the commit and checksums; each read by `make handoff-check` |
 | Integration notes | `doc/integration.rst` |
 
-Release 1.1 (tag `v1.1`) is eco8, the ECO stage on full4's routed database
-(`runs/15_eco_reroute.rst`), and release 1.0 (tag `v1.0`) is full4 without the
-ECO's repair, whose sign-off run failed slack, clocks and electrical. Both hold
+Release 1.1 (tag `v1.1`) is eco8, the ECO stage (`make flow-eco
+ECO_REPAIR=1` at commit 62a2fcc) on full4's routed database, which `make
+signoff` built from commit 108366e (`runs/15_eco_reroute.rst`), and release
+1.0 (tag `v1.0`) is full4 without the ECO's repair, whose sign-off run failed
+slack, clocks and electrical. Both hold
 the RTL before ca916d8, with the three output and flush faults of design
 review rows 33 to 35. So does clean9 (`runs/17_clean_signoff.rst`), one `make
 signoff` from a clean checkout of fc4c472, whose sign-off and release runs
-passed. The ECO scripts of earlier runs that no later layout needs stay under
-`runs/patches/`, and the run record of each names the commit at which it
-applies.
+passed. Scripts of earlier trials that no later layout needs stay under
+`runs/patches/`, outside the build and CI: `09_eco_route_windows.patch` (the
+ECO stage routing only the changed nets, `runs/09_timing_eco.rst`) and
+`14_clock_trunk.patch` (a trunk clock tree, `runs/14_clock_trunk.rst`) both
+apply to the flow of commit 108366e. No released layout has needed an ECO
+patch of the design's logic or a metal change; the timing ECO and Vt stages
+belong to the flow.
 
 RTL freeze: the RTL as of commit 8171a49. From there an RTL change needs a
 reason from a report, a review or a failing test, and the outline recorded at
