@@ -11,7 +11,11 @@ set block [ord::get_db_block]
 
 # Extracted wires at both corners
 # The final report wrote this SPEF from the same database. It is read before the constraints, so that the port budgets
-# count from the register nearest the extracted mean arrival, as in sign-off.
+# count from the register nearest the extracted mean arrival, as in sign-off. The placement estimate comes first, with
+# clock wires on M5 as in the clock-tree stage: it readies the estimator for the nets that the clock refit below
+# changes, whose extracted parasitics OpenSTA drops with the edit, and the SPEF then replaces it everywhere else.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $eco_input/6_final.spef
 }
@@ -123,18 +127,50 @@ proc cell_map {block} {
   return $map
 }
 
-report_slack before
-
 set repair $::env(ECO_REPAIR)
-if {!$repair} {
-  utl::report "ECO: repair skipped, every wire stays as routed"
-} else {
+if {$repair} {
   log_cmd remove_fillers
   set nets_before [net_pin_map $block]
   set cells_before [cell_map $block]
 
   # The global router follows every edit from here, so that nets made by hand get guides as well.
   log_cmd global_route -start_incremental
+}
+
+# Clock tap refit
+# flow/clock_refit.tcl planned the taps' delay cells and side buffers on this database's extracted wires. The plan is
+# applied before anything is timed, since OpenSTA does not survive edits of a clock network that it has timed
+# already. The nets that it changes lose their extracted parasitics, so they get the placement estimate with clock
+# wires on M5, as in the clock-tree stage, until the route below.
+set refit [expr {$repair && [env_var_exists_and_non_empty ECO_CLOCK_REFIT_PLAN]}]
+if {$refit} {
+  source [file dirname [info script]]/clock_refit_lib.tcl
+  source $::env(ECO_CLOCK_REFIT_PLAN)
+  lassign [refit_apply $::clock_refit_plan] removed sides added
+  set refit_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] != [net_pins $net])} {
+      lappend refit_nets $net
+    }
+  }
+  est::set_parasitics_src placement
+  foreach net $refit_nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+  }
+  est::set_parasitics_src detailed_routing
+  sta::delays_invalid
+  set trimmed [refit_trim $::clock_refit_plan $::env(ECO_CLOCK_REFIT_TOLERANCE)]
+  utl::report "ECO: clock refit trim, $trimmed delay cells made faster"
+  utl::report "ECO: clock refit removed $removed delay cells, added $sides side buffers and $added delay cells;\
+    [llength $refit_nets] nets on the placement estimate"
+}
+
+report_slack [expr {$refit ? "after the clock refit" : "before"}]
+
+if {!$repair} {
+  utl::report "ECO: repair skipped, every wire stays as routed"
+} else {
 
   # Leaf buffer for the dpll leg's synchronizer
   # The two synchronizer flip-flops of the dpll leg hang on the 91 um net from the dpll_clk port buffer with the leg's

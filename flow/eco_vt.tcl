@@ -82,8 +82,7 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # Flip-flops
 # Paths still under the margin once no logic cell on them has a twin get SLVT twins of their launching and capturing
-# flip-flops: a shorter clock-to-output at the start and a shorter setup time at the end (clean10: 16 endpoints of a
-# lane's parse loop at -7.9 ps, all through one offset register; runs record 19). A flip-flop's twin has the same
+# flip-flops: a shorter clock-to-output at the start and a shorter setup time at the end. A flip-flop's twin has the same
 # footprint and pins, scan pins among them, and a clock pin of 0.48 fF against 0.46 fF (SS), so the clock
 # trees stay as built. Latches and clock gates keep their masters, and the hold check below covers the early paths
 # from and to every swapped flip-flop.

@@ -91,11 +91,43 @@ ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   NUM_CORES=$(ECO_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# Clock tap refit (flow/clock_refit.tcl): the dclk taps and the fclk leg are lined up again on the routed database's
+# extracted wires, planned in two sessions of their own and applied by the ECO stage before its repair. A side buffer
+# takes the taps that need at least CLOCK_REFIT_SIDE_NEED ps of delay off a stop's net. The dclk taps get only the
+# delay cells whose rise and fall delays differ least (about 1.5 ps for BUFx2 and HB1xp67 at a sharp input, against
+# 12 ps for HB4xp67), since the difference shortens dclk's low phase at every register behind them; the delays given
+# are first guesses, which the plan measures again as it goes. ECO_CLOCK_REFIT=0 leaves the taps as they are.
+ECO_CLOCK_REFIT ?= 1
+CLOCK_REFIT_SIDE_NEED ?= 20
+CLOCK_REFIT_TOLERANCE ?= 4
+CLOCK_REFIT_SIDE_BUFFER ?= BUFx16f_ASAP7_75t_SL
+CLOCK_REFIT_TAP_CELLS ?= BUFx2_ASAP7_75t_SL 22 HB1xp67_ASAP7_75t_SL 36
+CLOCK_REFIT_LEG_CELLS ?= BUFx2_ASAP7_75t_SL 22 HB1xp67_ASAP7_75t_SL 30 HB2xp67_ASAP7_75t_SL 45 \
+  HB3xp67_ASAP7_75t_SL 58 HB4xp67_ASAP7_75t_SL 66
+CLOCK_REFIT_PLAN = $(abspath $(ECO_BUILD))/results/clock_refit_plan.tcl
+
+.PHONY: flow-clock-refit
+flow-clock-refit:
+	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs
+	CLOCK_REFIT_PHASE=measure CLOCK_REFIT_DB=$(ECO_INPUT)/6_final.odb CLOCK_REFIT_SPEF=$(ECO_INPUT)/6_final.spef \
+	  CLOCK_REFIT_DATA=$(ECO_BUILD)/results/clock_refit_data.tcl \
+	  $(OPENROAD_FLOW) -log $(ECO_BUILD)/logs/7_clock_refit_measure.log flow/clock_refit.tcl > /dev/null
+	CLOCK_REFIT_PHASE=plan CLOCK_REFIT_DB=$(ECO_INPUT)/6_final.odb CLOCK_REFIT_DATA=$(ECO_BUILD)/results/clock_refit_data.tcl \
+	  CLOCK_REFIT_PLAN=$(CLOCK_REFIT_PLAN) CLOCK_REFIT_SIDE_NEED=$(CLOCK_REFIT_SIDE_NEED) \
+	  CLOCK_REFIT_TOLERANCE=$(CLOCK_REFIT_TOLERANCE) CLOCK_REFIT_SIDE_BUFFER=$(CLOCK_REFIT_SIDE_BUFFER) \
+	  CLOCK_REFIT_TAP_CELLS="$(CLOCK_REFIT_TAP_CELLS)" CLOCK_REFIT_LEG_CELLS="$(CLOCK_REFIT_LEG_CELLS)" \
+	  $(OPENROAD_FLOW) -log $(ECO_BUILD)/logs/7_clock_refit_plan.log flow/clock_refit.tcl > /dev/null
+	grep -h '^Clock refit' $(ECO_BUILD)/logs/7_clock_refit_measure.log $(ECO_BUILD)/logs/7_clock_refit_plan.log \
+	  > $(ECO_BUILD)/reports/7_clock_refit.txt
+
 flow-eco:
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
+	if [ "$(ECO_CLOCK_REFIT)" = 1 ]; then $(MAKE) --no-print-directory flow-clock-refit; fi
 	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_CLOCK_REFIT_PLAN=$(if $(filter 1,$(ECO_CLOCK_REFIT)),$(CLOCK_REFIT_PLAN)) \
+	  ECO_CLOCK_REFIT_TOLERANCE=$(CLOCK_REFIT_TOLERANCE) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELL_SETUP=$(ECO_HOLD_CELL_SETUP) \
 	  ECO_HOLD_CELL_SLACK=$(ECO_HOLD_CELL_SLACK) \
 	  ECO_CLOCK_LEAF_PINS="$(ECO_CLOCK_LEAF_PINS)" ECO_CLOCK_LEAF_CELL=$(ECO_CLOCK_LEAF_CELL) \

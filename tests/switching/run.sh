@@ -45,9 +45,8 @@ else
   # Compile
   # The kit models' specify blocks are ignored, so every cell has zero delay. Verilator's warnings about the kit
   # models and the netlist are style only; any error still stops the build.
-  # The routed netlist's compile took 1,649 s on a busy machine (runs record 18) and stopped at a limit of 1,800 s
-  # twice while sign-off runs shared the machine (records 18 and 19), so the limit is an hour. A compile that reaches
-  # it still fails the check.
+  # The routed netlist's compile takes about half an hour on a loaded machine, so the limit is an hour. A compile that
+  # reaches it fails the check.
   rm -rf "$build/obj"
   start=$(date +%s)
   status=0
