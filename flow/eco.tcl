@@ -11,11 +11,7 @@ set block [ord::get_db_block]
 
 # Extracted wires at both corners
 # The final report wrote this SPEF from the same database. It is read before the constraints, so that the port budgets
-# count from the register nearest the extracted mean arrival, as in sign-off. The placement estimate comes first, with
-# clock wires on M5 as in the clock-tree stage: it readies the estimator for the nets that the clock refit below
-# changes, whose extracted parasitics OpenSTA drops with the edit, and the SPEF then replaces it everywhere else.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# count from the register nearest the extracted mean arrival, as in sign-off.
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $eco_input/6_final.spef
 }
@@ -140,8 +136,13 @@ if {$repair} {
 # Clock tap refit
 # flow/clock_refit.tcl planned the taps' delay cells and side buffers on this database's extracted wires. The plan is
 # applied before anything is timed, since OpenSTA does not survive edits of a clock network that it has timed
-# already. The nets that it changes lose their extracted parasitics, so they get the placement estimate with clock
-# wires on M5, as in the clock-tree stage, until the route below.
+# already. The nets that it changes lose their extracted parasitics and are timed without wire until the route below:
+# the estimator cannot take them here (a net estimated before the repair stops it with EST-0104), and the repair
+# estimates only the nets that it changes itself. Those nets are the east stops' nets, the side buffers' nets and the
+# short nets between delay cells, so the repair sees the east taps up to a feed's wire delay early. That makes the
+# paths from the east to the west look worse for hold and better for setup than they are, where the refit itself
+# gives them setup slack, and the paths from the west to the east the other way round, where it gives them hold
+# slack.
 set refit [expr {$repair && [env_var_exists_and_non_empty ECO_CLOCK_REFIT_PLAN]}]
 if {$refit} {
   source [file dirname [info script]]/clock_refit_lib.tcl
@@ -154,16 +155,11 @@ if {$refit} {
       lappend refit_nets $net
     }
   }
-  est::set_parasitics_src placement
-  foreach net $refit_nets {
-    est::estimate_parasitic_net [sta::find_net [$net getName]]
-  }
-  est::set_parasitics_src detailed_routing
   sta::delays_invalid
   set trimmed [refit_trim $::clock_refit_plan $::env(ECO_CLOCK_REFIT_TOLERANCE)]
   utl::report "ECO: clock refit trim, $trimmed delay cells made faster"
   utl::report "ECO: clock refit removed $removed delay cells, added $sides side buffers and $added delay cells;\
-    [llength $refit_nets] nets on the placement estimate"
+    [llength $refit_nets] nets without extracted parasitics"
 }
 
 report_slack [expr {$refit ? "after the clock refit" : "before"}]
