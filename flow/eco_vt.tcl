@@ -123,6 +123,82 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 utl::report "ECO Vt: $flop_swaps flip-flops swapped to SLVT"
 
+# Slew
+# An SLVT input loads its net a little more than the LVT one, and the route can leave a long net of the parse loop
+# just at Liberty's slew limit at FF. Where a pin is over the limit at either corner, the SLVT logic cells that load
+# its net go back to LVT one at a time, in name order. A cell stays LVT only if the worst setup slack at the slow
+# corner keeps the margin, or does not fall where it was under the margin already.
+proc slew_pins {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner -max_count 1000000
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      if {[string match *VIOLATED* $line]} {
+        lappend pins [lindex [regexp -all -inline {\S+} $line] 0]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc setup_slow {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene [lindex $::env(CORNERS) 0]] max] * 1e12}]
+}
+
+proc slew_candidates {pins tried_var} {
+  upvar $tried_var tried
+  set candidates {}
+  foreach pin_name $pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin == ""} {
+      utl::warn FLW 930 "ECO Vt: pin $pin_name over the slew limit not found"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      set name [[$inst getMaster] getName]
+      if {[$load isInputSignal] && ![dict exists $tried [$inst getName]] && [string match *_ASAP7_75t_SL $name]
+          && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $name] && ![$inst isDoNotTouch]
+          && [[ord::get_db] findMaster [regsub {_SL$} $name _L]] != "NULL"} {
+        lappend candidates $inst
+      }
+    }
+  }
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates]
+}
+
+set slew_before [slew_pins]
+set slew_reverts 0
+set tried [dict create]
+set setup_floor [expr {min([setup_slow], $::env(ECO_VT_SETUP_MARGIN))}]
+while {[llength [set over [slew_pins]]] > 0} {
+  set candidates [slew_candidates $over tried]
+  if {[llength $candidates] == 0} {
+    break
+  }
+  set inst [lindex $candidates 0]
+  set name [[$inst getMaster] getName]
+  dict set tried [$inst getName] 1
+  $inst swapMaster [$db findMaster [regsub {_SL$} $name _L]]
+  if {[setup_slow] < $setup_floor - 0.05} {
+    $inst swapMaster [$db findMaster $name]
+    continue
+  }
+  if {[dict exists $swaps [$inst getName]]} {
+    dict unset swaps [$inst getName]
+  } else {
+    dict set swaps [$inst getName] [list $name [regsub {_SL$} $name _L]]
+  }
+  incr slew_reverts
+}
+report_slacks "slew phase, [llength $slew_before] pins over the slew limit before, [llength [slew_pins]] after,\
+  $slew_reverts cells back to LVT"
+
 # Hold
 # A faster cell shortens the early paths through it as well. The swaps stay only if the worst hold slack at each
 # corner keeps the floor or, where the flow constraints already read it lower, does not fall. Otherwise the stage
@@ -140,7 +216,7 @@ dict for {name masters} $swaps {
 }
 close $file
 report_slacks after
-utl::report "ECO Vt: [dict size $swaps] cells swapped to SLVT,\
+utl::report "ECO Vt: [dict size $swaps] cells swapped between LVT and SLVT,\
   [format %.1f [expr {([clock seconds] - $vt_start) / 60.0}]] min"
 if {[dict size $swaps] > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
