@@ -18,8 +18,10 @@ failing test. The first change since is the AHB reset copy's input, held at 1
 in test mode, for the shift setup miss of 658 ps in the sign-off run on eco-3
 (record 05); full1 and full2 were built from it. The second, commit ca916d8,
 mends three output and flush faults that directed tests show (design review
-rows 33 to 35); clean10 was built from it (record 18), and clean10f, release
-1.2, is clean10 after a Vt stage that also swaps flip-flops (record 19).
+rows 33 to 35); clean10 was built from it (record 18), clean10f, release
+1.2, is clean10 after a Vt stage that also swaps flip-flops (record 19), and
+clean11, release 1.3, is the same flow database after an ECO stage that first
+lines up the clock taps again on the extracted wires (record 20).
 
 .. list-table:: Run table
    :header-rows: 1
@@ -243,6 +245,15 @@ rows 33 to 35); clean10 was built from it (record 18), and clean10f, release
      - 0
      - 12,003 (77,780 cells)
      - `Flip-flops in the Vt stage: clean10f <19_flipflop_vt.rst>`_
+   * - clean11
+     - ``make flow-final FLOW_THREADS=6`` and ``make flow-eco`` from an empty build at commit fcc2c11 (the same flow database as clean10), with the clock refit in the ECO stage; the Vt stage's slew phase (commit 1d7aaa9) after a first sign-off run failed electrical; sign-off run with ``--record`` (28 checks passed), every project check; release 1.3
+     - high +13.3, low +246.0, shift +764.2
+     - 0
+     - +5.4 at FF in high and low, +1.1 in shift; +15.9 at SS
+     - 0 (flow's global route)
+     - 0
+     - 11,988
+     - `Clock refit in the ECO stage: clean11 <20_clock_refit.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2
