@@ -286,11 +286,13 @@ are faults found later by simulating the RTL from its ports with legal input.
        left setup at -7.9 ps at SS in high. The stage now also swaps the
        launching and capturing flip-flops of the paths still under the
        margin (22 on clean10), and the sign-off run of the result
-       (clean10f) passed, setup +8.0 ps at SS. The route-dependent parse
-       loop that these stages keep repairing is open (Open work of the
-       README).
-     - runs records 09, 13, 15, 16, 17, 18 and 19; sign-off runs of eco8,
-       clean8w, clean9, clean10 and clean10f
+       (clean10f) passed, setup +8.0 ps at SS. A last phase puts SLVT
+       loads of a net over the slew limit back to LVT while setup keeps its
+       margin (three cells on clean11, whose sign-off run passed with setup
+       +13.3 ps at SS). The route-dependent parse loop that these stages
+       keep repairing is open (Open work of the README).
+     - runs records 09, 13, 15, 16, 17, 18, 19 and 20; sign-off runs of
+       eco8, clean8w, clean9, clean10, clean10f and clean11
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and
@@ -302,7 +304,9 @@ are faults found later by simulating the RTL from its ports with legal input.
        spine on M7; the budget names every leg.
      - runs record 10 (f1: 366 ps); runs record 14 (mux at the ports, the
        leg flip-flops on a leaf buffer of their own: 337 ps at the clock-tree
-       stage, 360 ps at global route)
+       stage, 360 ps at global route); runs record 20 (taps refitted on the
+       extracted wires: dclk 338.4 ps in high, 352.9 ps in low, test_clk
+       358.4 ps)
    * - 29
      - The mux stands 10 um west of column c0, so the east reach (197 to
        230 um) exceeds the west (143 to 177 um), and the east side crosses
@@ -312,7 +316,9 @@ are faults found later by simulating the RTL from its ports with legal input.
      - Open. The spine's branch point at the delay-weighted middle, in or
        beside channel A.
      - runs record 14 (a root at the balance point was slower, 393 ps; the
-       trunk tree from the ports did not hold at global route)
+       trunk tree from the ports did not hold at global route); runs record
+       20 (after the refit, taps 0 to 8, the earliest, still take three or
+       four delay cells each)
    * - 30
      - A 30 ps macro clock lead, 35 ps of derate and 30 ps of register spread
        give 95 ps of skew against 80.
@@ -328,8 +334,10 @@ are faults found later by simulating the RTL from its ports with legal input.
      - minor
      - Open. A symmetric spine with equal depth to every region. The trunk
        tree of runs record 14 has equal levels but unequal feeds, and 18 of
-       28 taps still take a delay cell.
-     - hold at FF in sign-off; runs record 14
+       28 taps still take a delay cell. The ECO stage's clock refit matches
+       the taps again on the extracted wires at SS with BUFx2 and HB1xp67
+       cells only, which narrows the mismatch but does not remove it.
+     - hold at FF in sign-off; runs records 14 and 20
    * - 32
      - The plan's derate share of skew (14%, 50 ps) and the placed count
        (87,000 with 15,000 hold cells leaving 377 other cells) did not add

@@ -10,45 +10,44 @@ Its behaviour at the ports is in the Finch-DEC interface specification, and its
 clocking and floorplan in the Finch-DEC specification.
 
 Every layout and timing figure below names the run it was measured on. The
-release 1.2 database is clean10f: clean10, the layout that the stages of ``make
-signoff`` built from the RTL of commit ca916d8, after a Vt stage that swapped
-22 of its flip-flops to SLVT, which moved no cell and no wire. Timing figures,
-the scan chains, the checks of the views and the known limits come from
-clean10f, its sign-off run and the views that ``make handoff`` wrote from it.
-The outline, pin and supply tables give full4's figures, the earlier layout of
-release 1.0; clean10f's LEF check and sign-off run gave the same outline, pin
-positions and straps. A figure from full2 or full3, earlier routed runs, says
-so. ``make handoff-check`` prints the same figures for any later run (see
-Checks of the views).
+release 1.3 database is clean11, the layout of the RTL of commit ca916d8 that
+the flow, its ECO stage and the Vt stage of commit 1d7aaa9 built from an empty
+build folder. The ECO stage begins with a clock refit, which lines the dclk
+taps and the fclk leg buffer up again on the extracted wires. The outline,
+pins, supply straps, timing figures, scan chains and known limits come from
+clean11, its sign-off run and the views that ``make handoff`` wrote from it.
+A figure from full2 or full3,
+earlier routed runs, says so. ``make handoff-check`` prints the same figures
+for any later run (see Checks of the views).
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its long side west to east. The abstract in
 the hand-off is the reference for the outline and the pins, and the tables
-below give full4's figures.
+below give clean11's figures, read from its hand-off abstract and, for the
+core, from its sign-off run.
 
 .. table:: Outline
 
    ===============  ==================  ======  ==========================
    Item             Size (um)           Aspect  Run
    ===============  ==================  ======  ==========================
-   die (LEF SIZE)   377.460 x 186.840   2.02    full4, measured
-   core             373.140 x 182.520   2.04    full4, measured
+   die (LEF SIZE)   377.460 x 186.840   2.02    clean11, measured
+   core             373.140 x 182.520   2.04    clean11, measured
    ===============  ==================  ======  ==========================
 
 The specification asks for an aspect of 2:1 to 2.5:1. The eight-row margin on
 each side lowers the aspect of the die below that of the core, so the core is
 shaped at 2.04 to give the die 2.02 (Finch-DEC specification, section Sizes and
-margins). full2's core was shaped at 2.01, and its die of 374.436 x 188.460 um
-missed the range at 1.99.
+margins).
 
 Every signal pin lies on the outline. Each interface is a tight group of pins
 in the middle of its edge, facing the logic that uses it, and the clocks enter
 under the dclk mux. Pins on M4 and M5 are 24 nm wide and reach 84 nm into the
 block. The clock pins on M7 are 32 nm wide and 512 nm deep.
 
-.. table:: Pins by edge (run full4, pin centres in um from the lower left corner of the die)
+.. table:: Pins by edge (run clean11, pin centres in um from the lower left corner of the die)
 
    ======  =====  ================================================  ====  =============================
    Edge    Layer  Ports                                             Pins  Position
@@ -72,7 +71,7 @@ top neither routes nor places over the block. The block's rows end 2.16 um
 Power
 -----
 
-The supply pins VDD and VSS are the block's M9 straps. In full4 VDD has 17
+The supply pins VDD and VSS are the block's M9 straps. In clean11 VDD has 17
 straps and VSS has 18, 1.6 um wide at a pitch of 21.6 um, running north to
 south from y = 2.151 to 184.689 um. The VSS straps are centred from
 x = 6.16 um to 373.36 um, and each VDD strap stands 3.2 um east of a VSS strap,
@@ -86,7 +85,7 @@ the block and the top grid together, since their drops add. Sign-off analyses
 the block alone, at 0.70 V with every M9 strap as an ideal source, so the top
 grid has what the block leaves of the 3%.
 
-.. table:: Static IR drop of the block (sign-off run of clean10f)
+.. table:: Static IR drop of the block (sign-off run of clean11)
 
    ==============================  ===================================================
    Item                            Figure
@@ -95,7 +94,7 @@ grid has what the block leaves of the 3%.
                                    workload's activity
    each 128x64 macro (four)        7.0 mW, the same
    standard cells                  25.1 mW, the workload's activity, cell by cell
-   total                           107.6 mW
+   total                           107.7 mW
    worst drop, VDD                 10.5 mV, 1.50% of 0.70 V, at the coefficient
                                    macro of tile 1
    worst drop, VSS                 10.4 mV, 1.49%, at the same macro
@@ -152,17 +151,16 @@ STATUS.FCLK_LEG reads 1. A read with its address phase at one of the first two
 fclk edges after the release does not count, because the fclk leg is open for
 those two cycles after every AHB reset, whatever LOW_RATE holds.
 
-On clean10f's routed netlist at zero delay (``make
+On clean11's routed netlist at zero delay (``make
 switching-netlist-zero-delay``) the live switching simulation made 100
 switches with no dclk phase under 500 ps and output that matched the reference
 model after every switch. With the routed delays (``make switching-netlist``,
 100 switches at SS and 100 at FF) the output again matched after every switch,
 but dclk misses the 500 ps limit in every high-rate cycle, not only at a
-switch. On clean10f its low phase is 470 ps at the mux output and 447 to
-455 ps at the flip-flops at SS (483 and 468 to 474 ps at FF), from duty-cycle
-distortion of
-the 1 GHz path through the mux and the tree. No phase around a switch was
-shorter than these (see Known limits).
+switch. On clean11 its low phase is 470 ps at the mux output and 447 to
+456 ps at the flip-flops at SS (483 and 469 to 475 ps at FF), from duty-cycle
+distortion of the 1 GHz path through the mux and the tree. No phase around a
+switch was shorter than these (see Known limits).
 
 test_clk is used in scan shift only. In the functional modes it must be held
 low, and ``test_mode`` and ``scan_en`` tied to 0.
@@ -183,23 +181,24 @@ the registers of that clock only. dclk is generated inside the block and no
 functional port is timed on it, so its registers count under neither dpll_clk
 nor fclk, and the dpll_clk figure covers only the dclk mux's flip-flops on that
 clock. The specification's limit is 350 ps for each clock, for dclk counted
-from the source ports through the mux. On clean10f dclk and test_clk miss it,
-while fclk and pclk meet it (see Known limits).
+from the source ports through the mux. On clean11 dclk misses it in low rate
+and test_clk in shift, while dclk in high rate, fclk and pclk meet it (see
+Known limits).
 
-.. table:: Clock-tree paths of the models, rising edge (run clean10f, ps)
+.. table:: Clock-tree paths of the models, rising edge (run clean11, ps)
 
    ==========  ===============  ===============
    Port        SS, min to max   FF, min to max
    ==========  ===============  ===============
-   fclk        228 to 293       164 to 192
+   fclk        228 to 272       148 to 192
    pclk        226 to 248       160 to 177
-   dpll_clk    57 to 60         41 to 43
+   dpll_clk    56 to 60         41 to 43
    ==========  ===============  ===============
 
 The high-rate and low-rate models give the same paths. The models leave out
 on-chip variation and the part of each port wire that the top's own driver
-takes (see Hand-off views), so the longest fclk path at SS, 291 ps, lies 20 ps
-below the 311.0 ps that ``make flow-check-clocks`` measures with the sign-off
+takes (see Hand-off views), so the longest fclk path at SS, 272 ps, lies 19 ps
+below the 291.3 ps that ``make flow-check-clocks`` measures with the sign-off
 derates and driver.
 
 Resets
@@ -269,18 +268,18 @@ domain's registers, not at the clock port. Sign-off takes as reference, at each
 corner, the register whose clock arrives nearest its domain's mean, and the
 hand-off constraints name the same register for each mode and corner.
 
-.. table:: Reference registers of the port budgets (hand-off constraints of clean10f; the domain's mean clock arrival in the sign-off run, ps)
+.. table:: Reference registers of the port budgets (hand-off constraints of clean11; the domain's mean clock arrival in the sign-off run, ps)
 
    ========  ============================================================  =====  =====
    Clock     Register (clock pin), SS / FF                                 SS     FF
    ========  ============================================================  =====  =====
-   fclk      ``u_in_fifo.memory[14][33]`` / ``u_in_fifo.memory[13][40]``   254.1  181.5
+   fclk      ``u_in_fifo.memory[7][4]`` / ``u_in_fifo.memory[7][15]``      253.6  181.3
    pclk      ``u_output.slot_left[4]`` / ``u_output.slot_active``          245.0  173.4
-   dclk      ``g_tile[3].u_tile.u_pipe.alpha_stage[3]`` /                  298.9  201.5
-             ``g_tile[0].u_tile.u_pipe.alpha_store[7][1]`` (high rate)
-   dclk      the same registers (low rate)                                 311.7  210.4
-   test_clk  ``g_tile[1].u_tile.u_pipe.previous_valid`` /                  314.6  213.2
-             ``g_tile[3].u_tile.g_lane[0].u_lane.buffer_q[0]``
+   dclk      ``u_out_fifo.memory[11][51]`` /                               293.1  196.5
+             ``g_tile[2].u_tile.u_pipe.blue_delay[1][117]`` (high rate)
+   dclk      the same registers (low rate)                                 306.5  206.1
+   test_clk  ``u_out_fifo.memory[2][22]`` /                                310.3  209.0
+             ``g_tile[0].u_tile.g_lane[0].u_lane.load_block[153]``
    ========  ============================================================  =====  =====
 
 Each register is the one whose clock arrives nearest the mean of its domain.
@@ -295,7 +294,7 @@ The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every stage
 inverts, because the kit's scan flip-flop has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains (run clean10f)
+.. table:: Scan chains (run clean11)
 
    ==============================  =========  ===========================
    Chains                          Tree       Length (flip-flops)
@@ -307,7 +306,7 @@ chain of odd length delivers its bits inverted.
 
 The chain list in the hand-off gives each chain's length, first and last
 flip-flop, 17,043 flip-flops in all. A load therefore takes 1,128 shift cycles,
-11.28 us at 100 MHz. On clean10f's routed netlist ``make scan-flush`` shifted
+11.28 us at 100 MHz. On clean11's routed netlist ``make scan-flush`` shifted
 through all 16 chains in 1,288 cycles, and every chain delivered its measured
 length with no bit wrong.
 
@@ -446,11 +445,11 @@ The ports that no register uses or drives (``ahb_haddr[1:0]``,
 ``ahb_hrdata[31:16]``, ``ahb_hreadyout`` and ``ahb_hresp``) have no arcs in the
 models, and the check requires that the block has no path there either.
 
-For release 1.2 ``make handoff`` wrote clean10f's views from its final
-database, and ``make handoff-check`` ran on them against clean10f's sign-off
+For release 1.3 ``make handoff`` wrote clean11's views from its final
+database, and ``make handoff-check`` ran on them against clean11's sign-off
 run. The check gave these results.
 
-.. table:: Checks of clean10f's views
+.. table:: Checks of clean11's views
 
    =========  ============================================================  =======
    View       Result                                                        Verdict
@@ -461,64 +460,51 @@ run. The check gave these results.
    GDS        outline (0, 0) to (377.460, 186.840) equal to the LEF box,    pass
               every layer inside it, 263 of 263 pins labelled inside their
               LEF shape
-   timing     all twelve worst slacks equal to those of clean10f's          pass
-              sign-off run, among them setup +8.0 ps in high at SS and
-              hold +1.1 ps at FF in every mode
-   models     every input within 0.02 ps and every output 0.2 to 1.2 ps     pass
+   timing     all twelve worst slacks equal to those of clean11's           pass
+              sign-off run, among them setup +13.3 ps in high at SS and
+              hold +1.1 ps in shift at FF
+   models     every input within 0.05 ps and every output 0.2 to 1.2 ps     pass
               early, at both corners in both modes, with no figure over
               the 5 ps tolerance
    =========  ============================================================  =======
 
-The same check passed on the views of eco8 (release 1.1), full4 (release 1.0)
-and clean10, where the worst slacks were each run's own (clean10: setup
--7.9 ps in high at SS) and the outputs up to 1.2 ps (clean10), 1.3 ps (eco8)
-and 1.4 ps (full4) early.
+.. table:: Model minus block, high rate, range over the ports of each group, in ps (run clean11, low rate gives the same differences)
 
-.. table:: Model minus block, high rate, in ps (run clean10f, low rate gives the same differences)
+   ========================  ================  ============  ============
+   Ports                     Figure            SS            FF
+   ========================  ================  ============  ============
+   west inputs (66)          required          0.0           0.0
+   ``strm_ready``            arrival, late     -0.7          -0.7
+   ``strm_ready``            arrival, early    -0.6          -0.6
+   north inputs (30)         required          0.0           0.0
+   ``ahb_hrdata`` (16)       arrival, late     -1.2 to -0.5  -1.2 to -0.5
+   ``ahb_hrdata`` (16)       arrival, early    -1.1 to -0.4  -1.1 to -0.5
+   east inputs (2)           required          0.0           0.0
+   east outputs (65)         arrival, late     -0.8 to -0.2  -0.7 to -0.2
+   east outputs (65)         arrival, early    -0.7 to -0.2  -0.8 to -0.2
+   ========================  ================  ============  ============
 
-   ===================  ================  ======  ======
-   Port                 Figure            SS      FF
-   ===================  ================  ======  ======
-   ``strm_sof``         required, late    0.0     0.0
-   ``strm_sof``         required, early   0.0     0.0
-   ``strm_ready``       arrival, late     -0.7    -0.7
-   ``strm_ready``       arrival, early    -0.6    -0.6
-   ``ahb_hwdata[0]``    required, late    0.0     0.0
-   ``ahb_hwdata[0]``    required, early   0.0     0.0
-   ``ahb_hrdata[0]``    arrival, late     -0.5    -0.5
-   ``ahb_hrdata[0]``    arrival, early    -0.5    -0.5
-   ``pix_line_start``   required, late    0.0     0.0
-   ``pix_line_start``   required, early   0.0     0.0
-   ``pix_data[0]``      arrival, late     -0.3    -0.3
-   ``pix_data[0]``      arrival, early    -0.3    -0.3
-   ===================  ================  ======  ======
-
-The outputs are early at worst on ``ahb_hrdata[1]``, by 1.2 ps at SS (1.3 ps
-on eco8, 1.4 ps on full4). The tool
-takes the output buffer's dependence on its load from the buffer's Liberty
-table, as a lumped load, and so leaves out part of the delay of the wire from
-that buffer to the pin, which grows with the top's load. The models are
-therefore up to 1.2 ps optimistic for setup after the outputs and as much
+The outputs are early at worst on ``ahb_hrdata[1]``, by 1.2 ps at SS and FF.
+The tool takes the output buffer's dependence on its load from the buffer's
+Liberty table, as a lumped load, and so leaves out part of the delay of the
+wire from that buffer to the pin, which grows with the top's load. The models
+are therefore up to 1.2 ps optimistic for setup after the outputs and as much
 pessimistic for hold. Against the block with its sign-off derates the models
-differ by 10 to 32 ps, which is the 5% on-chip variation that they leave to
+differ by 11 to 32 ps, which is the 5% on-chip variation that they leave to
 the top.
 
-The models' port wires carry the block's own delay and slew since commit
-02ae59f (see Hand-off views). Before that, the models were written with a
-transition at each input pin in place of the sign-off driver, and on full2 the
-stream and AHB figures came out 3.4 to 5.7 ps late at SS, 196 figures over the
-tolerance. OpenSTA then drives the port net from an ideal ramp at the pin,
-while in the block it solves the driver and the net together. On full3 the fclk
-port net is 9.4 fF with about 1.5 kOhm of wire to its only load, ``wire10595``.
+The models' port wires carry the block's own delay and slew (see Hand-off
+views), because a transition set at each input pin in place of the sign-off
+driver leaves the model late. OpenSTA then drives the port net from an ideal
+ramp at the pin, while in the block it solves the driver and the net together.
+On full3 the fclk port net is 9.4 fF with about 1.5 kOhm of wire to its only load, ``wire10595``.
 In the block the sign-off driver reaches that buffer's input after 23.4 ps with
 a 51.9 ps edge. In the test top the driver took 18.3 ps into the model pin as a
 lumped load, and the model added 5.6 ps of wire from a 47.4 ps ramp, so the
 buffer saw a 65.1 ps edge and took 1.2 ps longer than in the block. For the
 early clock the top also keeps the pin's one capacitance, where the block takes
 the smaller early pin capacitance, and the early clock reached the fclk
-registers 2.4 ps late. Written again at commit 1f0c387 with the port wires set,
-the models of full2 and full3 agreed within 0.02 ps at every input, and their
-outputs were up to 1.6 and 1.2 ps early.
+registers 2.4 ps late.
 
 The check was also run once on a deliberately bad input for each view, and each
 failed as it should:
@@ -551,45 +537,46 @@ set. Each stop was seen once on full3, with the calculator set back to
 Known limits and open items
 ---------------------------
 
-The sign-off run of clean10f passes, but the block does not yet meet its whole
-specification: the rows below are what the project's own checks still find,
-from clean10f unless the row says otherwise. The models and the SDC carry the
-timing as it is, so the clock figures show at the top too.
+clean11's sign-off run passes, but the block does not yet meet its whole
+specification. The rows below are what
+sign-off and the project's own checks still find, from clean11 unless the row
+says otherwise. The models and the SDC carry the timing as it is, so the clock
+figures show at the top too.
 
 .. table:: Known limits
 
    ====================================  ======================================================  ===================
    Item                                  Figure                                                  Run
    ====================================  ======================================================  ===================
-   insertion delay (limit 350 ps)        dclk 364.1 ps in high and 377.8 ps in low, test_clk     clean10f
-                                         382.9 ps, while fclk (313.3 ps) and pclk (265.9 ps)
-                                         meet it
-   skew (limit 80 ps)                    dclk 117.7 ps (119.6 ps in low), test_clk 126.6 ps,     clean10f
-                                         fclk 92.1 ps, while pclk (46.3 ps) meets it
-   live switching, routed delays         dclk low phase of 447 ps at SS and 468 ps at FF at the  clean10f
+   insertion delay (limit 350 ps)        dclk 352.9 ps in low and test_clk 358.4 ps, while       clean11
+                                         dclk in high (338.4 ps), fclk (291.3 ps) and pclk
+                                         (265.9 ps) meet it
+   skew (limit 80 ps)                    dclk 97.1 ps (99.2 ps in low) and test_clk 102.9 ps,    clean11
+                                         while fclk (69.9 ps) and pclk (46.3 ps) meet it
+   live switching, routed delays         dclk low phase of 447 ps at SS and 469 ps at FF at the  clean11
                                          flip-flops in every high-rate cycle (470 and 483 ps at
                                          the mux output), against 500 ps. 100 switches a
                                          corner, with 112 frames compared and no mismatch
-   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  clean10f
+   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  clean11
                                          the specification excludes, ``strm_ready`` reads
                                          unknown from 495.118 ns
-   hold at FF, smallest slack            +1.1 ps in every mode, inside the block                 sign-off of
-                                         (``u_pipe.alpha_stage``); the top's own wires on the    clean10f
-                                         block's ports count against the models' early figures
+   hold at FF, smallest slack            +5.4 ps in high and low, inside the block, and +1.1 ps  sign-off of
+                                         in shift from ``pix_frame_start``; the top's own wires  clean11
+                                         on the block's ports count against the models' early
+                                         figures
    SRAM views                            typical only, standing in at SS and FF                  every run
    timing models, outputs                up to 1.2 ps early against the block (ahb_hrdata[1]),   hand-off of
-                                         because the output tables take the load as lumped       clean10f
+                                         because the output tables take the load as lumped       clean11
    timing models                         no on-chip variation, scalar setup and hold checks,     hand-off of
-                                         port wires fitted to the sign-off driver                clean10f
+                                         port wires fitted to the sign-off driver                clean11
    ====================================  ======================================================  ===================
 
-Release 1.0 (full4) also missed setup at SS in high (-4.9 ps), hold at FF
-(-16.7 ps), the 320 ps slew limit on 14 pins and the 60 ps clock slew on 2
-pins; eco8 (release 1.1) and clean10f meet all four. Four rows of full2's list
-were already met on full4: the die aspect is 2.02, hold in shift at SS has
-slack (23.1 ps on clean10f), the dclk port registers lie within 37.2 ps of
-their clock's mean arrival against the limit of 50 ps (38.7 ps over every
-clock), and the hand-off carries the switching result.
+In clean11's sign-off run setup at SS has +13.3 ps of slack in high, hold in
+shift at SS +15.9 ps, the worst slew is 319.7 ps at FF against 320 ps, and the
+clock-pin slew passes (48.0 ps at TT against 60 ps). The dclk port registers
+lie within 24.5 ps of their clock's mean arrival against the limit of 50 ps
+(31.2 ps over every clock), the die aspect is 2.02, and the hand-off carries
+the switching result.
 
 Every figure that rests on the typical-only SRAM view is an estimate: the
 block's internal setup and hold through the macros (timed with twice the

@@ -250,29 +250,20 @@ measured.
    Switching    RTL                           PASS: 100 switches, shortest dclk phase 500 ps over
                                               340,888 phases, 108 frames checked, 71 to 77 s
    Switching    netlist after global route    PASS: 100 switches, shortest dclk phase 500 ps over
-                                              339,162 phases, 108 frames checked; 254 us simulated
+                (route-1)                     339,162 phases, 108 frames checked; 254 us simulated
                                               in 890 s after a build of 1,348 s
-   Switching    final netlist                 PASS: 100 switches, shortest dclk phase 500 ps over
+   Switching    final netlist of clean11      PASS: 100 switches, shortest dclk phase 500 ps over
                                               339,162 phases, 108 frames checked; 254 us simulated
-                                              in 831 s after a build of 1,200 s
+                                              in 1,071 s after a build of 1,850 s
    Four-state   RTL                           PASS in all four starts, 7 to 13 s together
-   Four-state   synthesized and final         PASS in three starts, FAIL with dpll_clk stopped
-                netlist of full2              high (see Four-state check)
-   Scan flush   netlist after clock tree      PASS: 16 chains of 191 to 1,125 flip-flops,
-                synthesis, final netlist      17,030 in all, 1,285 shift cycles, 97 and 113 s
+   Four-state   final netlist of clean11      PASS in three starts, FAIL with dpll_clk stopped
+                                              high (see Four-state check)
+   Scan flush   final netlist of clean11      PASS: 16 chains of 195 to 1,128 flip-flops,
+                                              17,043 in all, 1,288 shift cycles
    ===========  ============================  =====================================================
 
-The netlists are those of run route-1. Its flow netlist (``6_final.v``) does
-not compile as written, because the clock-tree stage gave the nets behind the
-nine test clock delay cells the names of the cells (``test_clock_delay_0`` to
-``8``), and Verilog allows no net and instance of one name in a module. The scan
-flush and the four-state check stop there with ``error: 'test_clock_delay_8'
-has already been declared in this scope``. The clock-tree script now names
-those nets apart, and the ECO stage renames such nets in an existing database.
-The final-netlist rows above first ran on a copy of the flow netlist renamed
-by text; the scan flush (PASS, 16 chains, 1,285 shift cycles) and the
-four-state check (FAIL in every start, as above) were then run again on the
-ECO stage's netlist (eco-3's database has the same cells and wires).
+The final netlist of clean11 (release 1.3) is the ``6_final.v`` that the ECO
+and Vt stages write, and the row after global route is from run route-1.
 
 The four-state check is described in its own section below.
 
@@ -349,17 +340,17 @@ kinds of delay are inertial, as in the annotated case, so a pulse shorter than
 a gate's delay is filtered at that gate. Escaped names lose their dots and
 brackets (``u_clock_mux__u_dclk_or``), and the script stops if two names meet.
 
-.. table:: Annotation of the timed run of clean10f (SS and FF alike)
+.. table:: Annotation of the timed run of clean11 (SS and FF alike)
 
    =================================  ===========  ==========================================
    SDF content                        Entries      In the simulation
    =================================  ===========  ==========================================
-   INTERCONNECT to cell and macro     203,583      delayed assignment at each load pin
+   INTERCONNECT to cell and macro     203,369      delayed assignment at each load pin
    pins
    INTERCONNECT to output ports       116          not annotated, zero delay (the testbench
                                                    samples outputs half a pclk period later)
-   IOPATH                             144,521      path parameters, 147,383 paths
-   IOPATH with COND                   139,163      merged into the path, the largest (SS) or
+   IOPATH                             144,307      path parameters, 147,169 paths
+   IOPATH with COND                   139,160      merged into the path, the largest (SS) or
                                                    smallest (FF) delay of the conditions
    of the IOPATH, macro read bits     2,304        one clock-to-output path for each bus,
                                                    218 ps (the macros' typical view)
@@ -399,32 +390,29 @@ still records how far it got. The result of both corners is written to
 phase of every measured pin, frames compared, mismatches, the leg gates'
 margins, and what was annotated).
 
-.. table:: Timed runs of clean10f's final netlist, release 1.2 (100 switches in four parts, seeds 1 to 4)
+.. table:: Timed runs of clean11's final netlist, release 1.3 (100 switches in four parts, seeds 1 to 4)
 
    ======================================  ===============  ===============
    Pin or figure                           SS               FF
    ======================================  ===============  ===============
    dclk at ``u_dclk_or/Y``, high / low     530 / 470 ps     517 / 483 ps
-   northwest flip-flop                     547 / 453 ps     528 / 472 ps
-   northeast flip-flop                     549 / 451 ps     528 / 472 ps
-   southwest flip-flop                     545 / 455 ps     526 / 474 ps
-   southeast flip-flop                     553 / 447 ps     532 / 468 ps
+   northwest flip-flop                     544 / 456 ps     526 / 474 ps
+   northeast flip-flop                     547 / 453 ps     528 / 472 ps
+   southwest flip-flop                     546 / 454 ps     525 / 475 ps
+   southeast flip-flop                     553 / 447 ps     531 / 469 ps
    fclk leg at ``u_fclk_gate/CLK``         1,001 / 999 ps   1,000 / 1,000
                                                             ps
    dpll leg at ``u_dpll_gate/CLK``         501 / 499 ps     502 / 498 ps
-   ``u_fclk_gate`` ENA setup / hold        -5.6 / 232.7 ps  1.5 / 119.5 ps
+   ``u_fclk_gate`` ENA setup / hold        -4.9 / 234.9 ps  1.2 / 120.4 ps
    margin                                  (4 misses, in
                                            resets)
-   ``u_dpll_gate`` ENA setup / hold        194.8 / 107.4    46.6 / 61.6 ps
+   ``u_dpll_gate`` ENA setup / hold        242.7 / 108.3    69.8 / 62.5 ps
    margin                                  ps
    Switches                                100              100
    Frames compared, mismatches             112, 0           112, 0
-   Run time of the four parts              2,833 s          2,748 s
+   Run time of the four parts              3,143 s          3,399 s
    Result                                  FAIL             FAIL
    ======================================  ===============  ===============
-
-eco8 (release 1.1) read 451 to 459 ps at the flip-flops at SS and 473 to
-477 ps at FF, with the same 112 frames and no mismatch.
 
 Both corners fail the 500 ps limit, and not at a switch. In high rate every
 dclk low phase is short by the duty-cycle distortion of the path from the
@@ -437,26 +425,14 @@ specification states it holds in zero-delay simulation only. Within the
 switches and resets no phase was shorter than the steady-state phases above,
 the leg gates met their enable limits outside resets, and every compared frame
 matched the reference model. At SS four resets cleared the fclk leg's enable
-up to 5.4 ps inside its setup window. The testbench counts such misses in
+up to 4.9 ps inside its setup window. The testbench counts such misses in
 resets without failing, because a reset clears the enable asynchronously, and
 every frame after those resets matched the model.
-full4, before the ECO, gave the same phases within 3 ps (451 to 456 ps at the
-flip-flops at SS). clean9, the database that ``make signoff`` built from a
-clean checkout (runs record 17), gave 454 to 457 ps at the flip-flops and
-472 ps at the mux output at SS, 473 to 478 ps and 485 ps at FF, 112 frames
-without a mismatch, and the same four fclk-leg enable misses in resets
-(-5.3 ps), in 1,892 s at SS and 1,956 s at FF. clean10, the layout of the
-RTL of commit ca916d8 (runs record 18), gave 447 to 455 ps at the flip-flops
-and 470 ps at the mux output at SS, 468 to 474 ps and 483 ps at FF, 112
-frames without a mismatch, and four fclk-leg enable misses in resets
-(-5.6 ps at SS), in 3,055 s and 3,116 s beside other runs. full2's run of one part at SS gave 446 to 454 ps but
-reached only 34 switches in 5,400 s.
 
-The four parts of a corner ran side by side at one thread each, at about 23 ns
-of simulated time a second per part, and the preparation (SDF, clock pins,
-netlist copy) and the compile took about 100 s. The time limit of a part
-(``SWITCH_LIMIT``, 5,400 s) stops it, and the result then gives the switches
-reached.
+The four parts of a corner ran side by side at one thread each, and each part
+simulated 67 to 69 us. The preparation (SDF, clock pins, netlist copy) took
+64 s and the compile 26 to 32 s. The time limit of a part (``SWITCH_LIMIT``,
+5,400 s) stops it, and the result then gives the switches reached.
 
 The measurement was seen to fail on a bad input on the timed SS netlist: with
 ``+cut_handshake`` the testbench forces the D input of the fclk leg's enable
@@ -465,8 +441,8 @@ without waiting for the dpll leg to close. With seed 3 the switch to low rate
 then gave a dclk low phase of 400 ps at the mux output and 376 to 384 ps at
 the quarter flip-flops, against 470 and 446 to 454 ps without the force.
 
-On full4 the RTL run and the zero-delay Verilator run of the final netlist
-both passed (100 switches, shortest phase 500 ps, 108 frames exact).
+At zero delay the RTL and the final netlist of clean11 pass, with no phase
+shorter than 500 ps (see Project checks).
 
 Four-state check
 ----------------
@@ -570,35 +546,19 @@ Results
    Design                normal             dpll_stopped_low   dpll_stopped_high  low_rate
    ====================  =================  =================  =================  =================
    RTL                   PASS, 3 s          PASS, 1 s          PASS, 2 s          PASS, 2 s
-   full2, synthesized    PASS, 95 s         PASS, 33 s         FAIL, 9 s          PASS, 44 s
-   netlist
-   full2, final netlist  PASS, 169 s        PASS, 74 s         FAIL, 19 s         PASS, 67 s
-   (ECO stage)
-   full4, final netlist  PASS, 273 s        PASS, 133 s        FAIL, 17 s         PASS, 145 s
-   (ECO stage)
-   eco8, final netlist   PASS, 262 s        PASS, 126 s        FAIL, 16 s         PASS, 105 s
-   clean9, final         PASS, 129 s        PASS, 57 s         FAIL, 12 s         PASS, 90 s
-   netlist
-   clean10, final        PASS, 291 s        PASS, 145 s        FAIL, 18 s         PASS, 151 s
-   netlist
-   clean10f, final       PASS, 251 s        PASS, 115 s        FAIL, 14 s         PASS, 129 s
+   clean11, final        PASS, 310 s        PASS, 170 s        FAIL, 17 s         PASS, 162 s
    netlist
    ====================  =================  =================  =================  =================
 
-The netlist rows are for ``build/flow/results/1_2_yosys.v`` and
-``build/eco/results/6_final.v`` of full2, and the final netlists of full4
-(release 1.0), eco8 (release 1.1), clean9 (``make signoff`` from a clean
-checkout, runs record 17), clean10 (the RTL of commit ca916d8, runs record
-18) and clean10f (release 1.2, runs record 19), where the failing start again reads
-``strm_ready`` unknown from 495.118 ns. Run times depend on the load of the
-machine; a second run of the final netlist through ``make four-state-netlist``
-took 206, 121, 19 and 110 s. Every passing start made 7,992 fclk
+The netlist row is for the final netlist of clean11 (release 1.3), in which the split covers 569 flip-flops with 15,646 copied gates. Run
+times depend on the load of the machine. Every passing start made 7,992 fclk
 checks and delivered 128 exact pixel pairs, with 9,505 pclk checks at high rate
-and 4,751 or 4,752 at low rate. Without the split both netlists failed in all
-four starts, with ``pix_data`` unknown from 2,161.135 ns (normal), 4,594.853 ns
-(dpll_stopped_low) and 4,209.080 ns (low_rate).
+and 4,751 or 4,752 at low rate. Without the split the synthesized and final
+netlists of full2 failed in all four starts, with ``pix_data`` unknown from
+2,161.135 ns (normal), 4,594.853 ns (dpll_stopped_low) and 4,209.080 ns
+(low_rate).
 
-The dpll_stopped_high start fails on both netlists and is left in the check.
+The dpll_stopped_high start fails on the netlist and is left in the check.
 With dpll_clk held high from power-up, the latch of the dpll leg's clock gate
 (``u_clock_mux.u_dpll_gate``) never opens and stays unknown, so dclk is unknown
 in every low phase of the fclk leg. The kit's flip-flops turn unknown on such an

@@ -9,9 +9,8 @@ signed off in three modes (`high`, `low` and `shift`).
 
 ![Routed layout of finch_dec](doc/img/finch_dec_routed.png)
 
-*Routed floorplan of clean10, the layout of the RTL of commit ca916d8
-(`runs/18_output_fixes_rebuild.rst`), 377.5 x 186.8 um; release 1.2
-(clean10f) has the same placement and wires. The lanes and the coefficient column stand in the west, the
+*Routed floorplan of clean11, release 1.3 (`runs/20_clock_refit.rst`),
+377.5 x 186.8 um. The lanes and the coefficient column stand in the west, the
 pipes between them and line-buffer column 0, the line buffer's write-data and
 read registers in the two channels, and the output FIFO and stage at the east
 edge. The dark red lines are the dclk tree's first four levels: the spine runs
@@ -19,36 +18,36 @@ east from the mux through channels A and B. Cells are shaded by unit, the
 macros' pin edges are dark. Drawn by `flow/layout_picture.py --levels 4` from
 the routed DEF.*
 
-**Release 1.2 passes the sign-off run, but Finch-DEC does not yet meet its
-whole specification.** Its database, clean10f, is the layout of the RTL of
-commit ca916d8, which mends the three output and flush faults of design review
-rows 33 to 35: clean10 (`runs/18_output_fixes_rebuild.rst`) with 22 more
-flip-flops swapped to SLVT by the Vt stage (`runs/19_flipflop_vt.rst`).
-`signoff run --release` in every mode ends `SIGNOFF PASS` on it (29 checks
-passed, the record check among them), with setup +8.0 ps at SS and hold
-+1.1 ps at FF. Three of the project's own checks still fail, each a row of
-`signoff/pending` with its figure: the dclk, fclk and test_clk trees miss the
-80 ps skew limit by 12 to 47 ps and the 350 ps insertion limit by up to 33 ps;
-the switching run with the routed delays finds dclk low phases of 447 to 455 ps
-at SS against 500 ps, from duty-cycle distortion of the 1 GHz clock path; and
-the four-state check on the gate-level netlist fails in its start with
-dpll_clk stopped high, which the specification excludes.
+**Release 1.3 passes the sign-off run, but Finch-DEC does not yet meet its
+whole specification.** Its database, clean11, is the layout of the RTL of
+commit ca916d8 that `make signoff FLOW_THREADS=6` builds from commit 1d7aaa9:
+the flow, then the ECO stage, which now starts by lining up the dclk taps and
+the fclk leg again on the extracted wires (the clock refit), and the Vt stage,
+which now also keeps nets under the slew limit.
+`signoff run` in every mode ends `SIGNOFF PASS` on it, with setup
++13.3 ps at SS and hold +1.1 ps at FF. Three of the project's own checks
+still fail, each a row of `signoff/pending` with its figure: the dclk and
+test_clk trees miss the 80 ps skew limit by 17 to 23 ps and the 350 ps
+insertion limit by up to 8.4 ps (dclk meets it in high, fclk and pclk meet
+both limits); the switching run with the routed delays finds dclk low phases of
+447 to 456 ps at SS against 500 ps, from duty-cycle distortion of the 1 GHz
+clock path; and the four-state check on the gate-level netlist fails in its
+start with dpll_clk stopped high, which the specification excludes.
 
-clean10 itself missed setup by 7.9 ps: the ECO stage's re-route cost the lane
-parse loops 78 ps against its estimate (clean9: 29 ps), and the logic swaps of
-the Vt stage recovered all but 7.9 ps. The stage's new flip-flop phase swapped
-the launching and capturing flip-flops of those paths and closed them. The
+Setup at SS in high is met only after the Vt stage. The ECO's repair ended at
++10.2 ps on its estimate, the re-route left -62.2 ps on the lane parse loops,
+and the Vt stage's logic and flip-flop swaps brought that to +13.0 ps (+13.3 ps
+in sign-off, after its slew phase). The
 parse loop's placement buffer of fanout 84, which makes that slack depend on
 the route, is the cause that remains (Open work).
 
 ## Targets and results
 
-Figures come from clean10f (release 1.2, the RTL of commit ca916d8), its
-sign-off run and the project checks run on its final database
-(`runs/19_flipflop_vt.rst`), unless the row says otherwise; `runs/signoff.csv`
-holds the sign-off run's main figures. clean10f has clean10's placement and
-wires (`runs/18_output_fixes_rebuild.rst`). Every figure that touches an SRAM
-macro rests on the macros' typical-only timing views and is an estimate.
+Figures come from clean11 (release 1.3), its sign-off run and the project
+checks run on its final database (`runs/20_clock_refit.rst`), unless the row
+says otherwise; `runs/signoff.csv` holds the sign-off run's main figures. Every
+figure that touches an SRAM macro rests on the macros' typical-only timing
+views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,70 +56,77 @@ macro rests on the macros' typical-only timing views and is an estimate.
 | Bench on the RTL | every run passes | 18 of 18 items | signoff `bench` |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors in `doc/verification.rst`) | signoff `mutants` |
-| Cells | planned 50,000, ceiling 100,000 | 71,035 synthesized, 77,780 placed without fill and taps | signoff `size`, `placement` |
+| Cells | planned 50,000, ceiling 100,000 | 71,035 synthesized; 66,955 in the final netlist without buffers and ties; cell area 11,988 um2 | signoff `size`, `placement` |
 | Outline (RTL freeze) | aspect 2:1 to 2.5:1, long side west to east; die area at most 70,567 um2 | die 377.460 x 186.840 um (70,525 um2), aspect 2.02, core 373.140 x 182.520 um | `make check-floorplan`; goal `die_area_um2` |
-| Utilization | 52% at RTL freeze | 52.43% routed (cells and taps 12,242 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
-| SLVT share | at most 25% of instances | 6.8% (5,867 of 85,989) | `make check-vt` |
-| Insertion delay | at most 350 ps each clock | dclk 364.1 ps (377.8 ps in low), fclk 313.3 ps, pclk 265.9 ps, test_clk 382.9 ps (clean9: dclk 350.0 ps) | `make flow-check-clocks` |
-| Skew | at most 80 ps in each domain | dclk 117.7 ps (119.6 ps in low), fclk 92.1 ps, pclk 46.3 ps, test_clk 126.6 ps (clean9: dclk 103.6 ps) | `make flow-check-clocks` |
-| Clock slew | under 60 ps at TT | none over, worst 47.7 ps | signoff `clocks` |
-| Port registers | dclk's within 50 ps of the clock's mean | 38.7 ps at most, over every clock | signoff `clocks` |
-| Hold cells | about 4,000 planned | 2,881 (705 at the clock-tree stage, 1,546 at global route, 630 in the ECO stage) | flow and ECO logs |
-| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 654,455 um of wire, no M8 or M9 signal wire | signoff `routing` |
+| Utilization | 52% at RTL freeze | 52.41% routed (cells and taps 12,227 um2, macros 23,468 um2, over the core); the project's check allows 52 +- 2 | `make check-floorplan` |
+| SLVT share | at most 25% of instances | 6.8% (5,870 of 85,777) | `make check-vt` |
+| Insertion delay | at most 350 ps each clock | dclk 338.4 ps in high and 352.9 ps in low, fclk 291.3 ps, pclk 265.9 ps, test_clk 358.4 ps | `make flow-check-clocks` |
+| Skew | at most 80 ps in each domain | dclk 97.1 ps in high and 99.2 ps in low, fclk 69.9 ps, pclk 46.3 ps, test_clk 102.9 ps | `make flow-check-clocks` |
+| Clock slew | under 60 ps at TT | none over, worst 48.0 ps | signoff `clocks` |
+| Port registers | dclk's within 50 ps of the clock's mean | dclk 24.5 ps at most (FF); 31.2 ps at most over every clock (test_clk at SS) | signoff `clocks` |
+| Hold cells | about 4,000 planned | 2,869 (705 at the clock-tree stage, 1,546 at global route, 618 in the ECO stage) | flow and ECO logs |
+| Routing | signals M2 to M7, supplies on M8 and M9 | 0 router violations, 654,438 um of wire, no M8 or M9 signal wire | signoff `routing` |
 | DRC, LVS | no class of error beyond a stock block's | DRC clean (deck on 145 of 722 windows); LVS passes by connectivity | signoff `drc`, `lvs` |
-| Setup, SS | no negative slack | high +8.0 ps (a lane parse loop; clean10 before the flip-flop swaps: -7.9 ps), low +239.9 ps, shift +775.3 ps | signoff `slack` |
-| Hold | no negative slack | FF +1.1 ps in every mode; TT +11.2 ps; SS +23.1 ps | signoff `slack` |
-| Slew | Liberty's 320 ps | none over | signoff `electrical` |
+| Setup, SS | no negative slack | high +13.3 ps (a lane parse loop), low +246.0 ps, shift +764.2 ps | signoff `slack` |
+| Hold | no negative slack | FF +5.4 ps in high and low, +1.1 ps in shift; TT +10.0 ps; SS +15.9 ps | signoff `slack` |
+| Slew | Liberty's 320 ps | none over, worst 319.7 ps at FF (`_075987_/A`, a load of the parse loop's wire buffer) | signoff `electrical` |
 | Static IR drop | 3% per rail | 1.50% on VDD (10.5 mV), fed at the M9 straps | signoff `ir` |
-| Power | no target | 107.6 mW at the workload, 82.5 mW of it in the macros' stated figures | signoff `power` |
+| Power | no target | 107.7 mW at the workload, 82.5 mW of it in the macros' stated figures | signoff `power` |
 | Netlist | equal to the RTL, bench passes at gate level | equivalence proved; bench passes on the synthesized and final netlists (24 of 24 items) | signoff `equiv`, `gatesim` |
-| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact (compile 1,853 s, over the check's former limit of 1,800 s, which stopped the first run; the limit is now an hour). Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 447 to 455 ps at the flip-flops at SS (468 to 474 ps at FF; clean9: 454 to 457 ps at SS), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
+| Live switching | 100 dclk source switches, no phase under 500 ps, output exact | RTL: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist at zero delay: 100 switches, shortest phase 500 ps, 108 frames exact. Routed netlist with its SDF delays, 100 switches a corner: every high-rate low phase 447 to 456 ps at the flip-flops at SS (469 to 475 ps at FF), 470 ps at the mux output (483 ps at FF), from duty-cycle distortion, not a switch; 112 frames exact | `make switching`, `make switching-netlist-zero-delay`, `make switching-netlist` |
 | Four-state outputs | no control output unknown after reset | RTL: none in four starts; final netlist: none in three starts, `strm_ready` unknown from 495.118 ns with dpll_clk stopped high (outside the specification) | `make four-state`, `make four-state-netlist` |
 | Scan | 16 chains, every bit arrives | 16 chains, 17,043 flops (195 to 1,128 a chain), 1,288 shift cycles, every bit arrives on the routed netlist | `make scan-flush` |
-| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on clean10f's views: all twelve worst slacks equal sign-off's (setup +8.0 ps in high at SS, hold +1.1 ps at FF); the models' outputs are at most 1.2 ps early | `make handoff-check` |
+| Hand-off views | load where integration uses them, agree with sign-off | LEF, GDS, timing and model checks pass on clean11's views: all twelve worst slacks equal sign-off's (setup +13.3 ps in high at SS, hold +1.1 ps in shift at FF); the models' outputs are at most 1.2 ps early | `make handoff-check` |
 
 The design is one flat level, so flat timing across a hierarchy, which the
 statement of work asks for where there are hardened blocks, does not apply: the
 sign-off timing already covers every path of the block at once.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `v1.2`. Its database, clean10f, is the
-layout of the RTL of commit ca916d8, made by the stages of `make signoff` run
-by hand with the same targets: the flow at six threads and the ECO stage
-(clean10, `runs/18_output_fixes_rebuild.rst`), then the Vt stage of commit
-fef9f70 on clean10's final database, which swapped 22 flip-flops of a lane's
-parse loop to SLVT (`runs/19_flipflop_vt.rst`). The RTL, constraints and every
-flow stage but the Vt stage are those of ca916d8; the commits after fef9f70 up
-to the tag change the switching check's compile time limit, documents, run
-records, `runs/signoff.csv` and `signoff/pending`. The flow and the ECO stage
-were not run again with the new Vt stage, so a `make signoff` from a clean
-checkout of the tag gives clean10f only if it gives clean10's routed databases
-again at the same thread counts, which was not tried.
+Release 1.3 is the commit tagged `v1.3`. Its database, clean11, was built by
+the stages of `make signoff` run by hand with the same targets, from an empty
+build folder at commit fcc2c11: `make flow-final FLOW_THREADS=6`, then `make
+flow-eco` (the clock refit, the ECO stage at eight threads, its report and the
+Vt stage). The first sign-off run on that database failed electrical on five
+pins 0.7 ps over the slew limit at FF, so commit 1d7aaa9 gave the Vt stage a
+slew phase, and `make flow-eco-vt` ran it on the ECO stage's result. The
+sign-off run and the project checks then ran side by side on that database
+(`runs/20_clock_refit.rst`). The flow's routed database is clean10's again,
+checksum for checksum, so the clock refit and the ECO and Vt stages are the
+only change from release 1.2's layout. The RTL and constraints are those of
+ca916d8; the commits after 1d7aaa9 up to the tag change documents, run
+records, `runs/signoff.csv` and `signoff/pending`. A `make signoff` from a
+clean checkout of the tag runs the Vt stage once with all its phases, which
+was not tried; the logic and flip-flop phases found nothing to swap in the
+second run, so it is expected to give the same database.
 
 | Item | Where |
 |---|---|
-| Sign-off run | `signoff run signoff/finch_dec.toml --record` on clean10f's database: every check passed but `record`, which failed only because its pending row had nothing left to hold while the run wrote its figures to `runs/signoff.csv`; the row was then removed |
-| Release run | `signoff run signoff/finch_dec.toml --release` on clean10f's database at commit ecbee9d: `SIGNOFF PASS`, 29 checks passed, the record check among them (frozen, antenna, rebuilt, levels and faults do not apply) |
-| Project checks on clean10f | floorplan, Vt mix, scan flush, the four-state check on the RTL and the switching runs on the RTL and at zero delay pass; `make flow-check-clocks`, `make switching-netlist` and `make four-state-netlist` fail, each a row of `signoff/pending` |
-| Views | `make handoff` on clean10f's database: GDS, LEF, scan netlist and chain list, SPEF, SDC for each mode and corner, Liberty for high and low at SS and FF with early companions, the switching result, and a manifest with the commit and checksums; each read by `make handoff-check` |
+| Sign-off run | `signoff run signoff/finch_dec.toml -j 8 -D final=... --record` on clean11's database: `SIGNOFF PASS`, 28 checks passed; the record check does not apply while the run writes its figures to `runs/signoff.csv`. No `--release` run was made on clean11 |
+| Project checks on clean11 | floorplan, Vt mix, scan flush, the four-state check in three of its four starts and the switching run at zero delay pass; `make flow-check-clocks`, `make switching-netlist` and `make four-state-netlist` fail, each a row of `signoff/pending` |
+| Views | `make handoff` on clean11's database: GDS, LEF, scan netlist and chain list, SPEF, SDC for each mode and corner, Liberty for high and low at SS and FF with early companions, the switching result, and a manifest with the commit and checksums; each read by `make handoff-check` |
 | Integration notes | `doc/integration.rst` |
 
-Release 1.1 (tag `v1.1`) is eco8, the ECO stage (`make flow-eco
-ECO_REPAIR=1` at commit 62a2fcc) on full4's routed database, which `make
-signoff` built from commit 108366e (`runs/15_eco_reroute.rst`), and release
-1.0 (tag `v1.0`) is full4 without the ECO's repair, whose sign-off run failed
-slack, clocks and electrical. Both hold
-the RTL before ca916d8, with the three output and flush faults of design
-review rows 33 to 35. So does clean9 (`runs/17_clean_signoff.rst`), one `make
-signoff` from a clean checkout of fc4c472, whose sign-off and release runs
-passed. Scripts of earlier trials that no later layout needs stay under
-`runs/patches/`, outside the build and CI: `09_eco_route_windows.patch` (the
-ECO stage routing only the changed nets, `runs/09_timing_eco.rst`) and
-`14_clock_trunk.patch` (a trunk clock tree, `runs/14_clock_trunk.rst`) both
-apply to the flow of commit 108366e. No released layout has needed an ECO
-patch of the design's logic or a metal change; the timing ECO and Vt stages
-belong to the flow.
+Release 1.2 (tag `v1.2`) is clean10f, the same flow database after an ECO
+stage without the clock refit, and its Vt stage (`runs/18_output_fixes_rebuild.rst`,
+`runs/19_flipflop_vt.rst`). Its trees were worse than clean9's, the layout of
+the RTL before ca916d8 (`runs/17_clean_signoff.rst`). clean11 is better than
+both on every insertion and skew figure, but its shortest dclk low phase in the
+timed switching run (447 ps at SS) equals clean10f's and stays under clean9's
+454 ps. Release 1.1 (tag `v1.1`) is eco8, the ECO
+stage (`make flow-eco ECO_REPAIR=1` at commit 62a2fcc) on full4's routed
+database, which `make signoff` built from commit 108366e
+(`runs/15_eco_reroute.rst`), and release 1.0 (tag `v1.0`) is full4 without the
+ECO's repair, whose sign-off run failed slack, clocks and electrical. Releases
+1.0 and 1.1 and clean9 hold the RTL before ca916d8, with the three output and
+flush faults of design review rows 33 to 35. Scripts of earlier trials that no
+later layout needs stay under `runs/patches/`, outside the build and CI:
+`09_eco_route_windows.patch` (the ECO stage routing only the changed nets,
+`runs/09_timing_eco.rst`) and `14_clock_trunk.patch` (a trunk clock tree,
+`runs/14_clock_trunk.rst`) both apply to the flow of commit 108366e. No
+released layout has needed an ECO patch of the design's logic or a metal
+change; the clock refit, the timing ECO and the Vt stage belong to the flow.
 
 RTL freeze: the RTL as of commit 8171a49. From there an RTL change needs a
 reason from a report, a review or a failing test, and the outline recorded at
@@ -141,8 +147,7 @@ line, and each side of the asynchronous FIFOs announces a pending flush
 request at once. Each fault has a directed test in the `reset_dclk` or
 `underflow` run that fails on the earlier RTL. The bench, coverage, mutants,
 the four-state check and the switching simulation pass on the changed RTL, and
-clean10 and clean10f are its layouts (`runs/18_output_fixes_rebuild.rst`,
-`runs/19_flipflop_vt.rst`).
+clean11 is its layout.
 
 ## Building
 
@@ -157,7 +162,7 @@ tool. `build/` may be a link to a cache folder.
 | `make bench` | runs the bench on the RTL through `signoff` |
 | `make flow-place` | synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | the flow to the routed database and GDS under `build/flow` |
-| `make flow-eco` | the ECO stage on the routed database: setup, hold and slew repair, the whole block routed again, its final report and GDS, under `build/eco` (`ECO_REPAIR=0` passes the database through) |
+| `make flow-eco` | the ECO stage on the routed database, under `build/eco`: the clock refit of the dclk taps and the fclk leg, setup, hold and slew repair, the whole block routed again, its final report and GDS, then the Vt stage (`ECO_REPAIR=0` passes the database through) |
 | `make handoff` | the hand-off views under `build/handoff`: GDS, LEF, Liberty for each functional mode at SS and FF with early companions, netlist, SPEF, SDC for each mode and corner, the switching result, and a manifest |
 | `make handoff-check` | each view read where integration reads it, and compared with the others and with the sign-off run |
 | `make signoff` | all of the above from a clean checkout, then `signoff run` in every mode and every project check; fails at the end if anything failed |
@@ -194,55 +199,55 @@ holds the placed design to the floorplan rules.
 
 ## Open work
 
-Each layout item is also a row of `signoff/pending`, with its figure. full2,
-full3 and full4 are the three routed attempts at closure, eco8 is full4
-after the ECO stage, clean9 is `make signoff` from a clean checkout of
-fc4c472, clean10 is the layout of the RTL of ca916d8, and clean10f (release
-1.2) is clean10 after the Vt stage's flip-flop phase.
+Each layout item is also a row of `signoff/pending`, with its figure. Figures
+are clean11's (release 1.3) unless the item says otherwise.
 
-- Clock trees: the new structure (`runs/10_clock_structure.rst`) took dclk
-  from 433 and 210 ps (full3) to 349 and 102 ps in high in eco8, where the
-  synchronizer's leaf buffer sped up the dpll leg's gate (clean9: 350 and
-  104 ps); in low dclk is still 375 and 107 ps, fclk's skew 91 ps and
-  test_clk 379 and 110 ps (clean9). clean10 and clean10f read dclk 364 and 118 ps
-  in high, 378 and 120 ps in low, fclk's skew 92 ps and test_clk 383 and
-  127 ps. The port net
-  to the mux (59 ps against a budget of 30), the mux's position west of the
-  sinks' middle and the chained spine are the causes left (design review rows
-  28, 29 and 31).
+- Clock trees: the ECO stage's clock refit lines the dclk taps and the fclk
+  leg up again on the extracted wires (`runs/20_clock_refit.rst`). dclk meets
+  the insertion limit in high (338.4 ps) and fclk and pclk meet both limits,
+  but dclk's skew is 97.1 ps in high and 99.2 ps in low, its insertion in low
+  352.9 ps, and test_clk reads 358.4 and 102.9 ps. The port net to the mux
+  (59 ps against a budget of 30), the mux's position west of the sinks'
+  middle and the chained spine are the causes left (design review rows 28, 29
+  and 31).
 - Live switching with the routed delays fails the 500 ps phase limit by
   duty-cycle distortion of the 1 GHz clock path, not at a switch. Half of it
   is the OR3x4 output gate of the mux. A NOR3 with an inverter would raise the
   shortest phase to about 484 ps, and no real structure holds both phases at
   500 ps at every flip-flop and both corners (`runs/12_duty_cycle.rst`,
-  design review row 23).
+  design review row 23). The shortest low phase at SS, 447 ps at the
+  southeast flip-flop, is also under clean9's 454 ps: the clock refit took
+  the HB2xp67 to HB4xp67 cells out of the taps but did not raise it, and
+  where the east side of the tree loses the phase has not been measured.
 - The four-state check on the gate-level netlist fails in the start with
   dpll_clk stopped high: the dpll leg's clock-gate latch never opens, so dclk
   and then `strm_ready` are unknown. The specification requires the display
   PLL to stop low, so the start lies outside it; it stays in the check as a
   miss (`doc/verification.rst`, Four-state check).
-- The fclk leg's clock-gate enable misses its setup window by 5.4 ps at SS in
-  four resets of the timed switching run (counted, not a failure of the run's
-  output).
-- Setup at SS in high holds +8.0 ps on clean10f only after the Vt stage's
-  flip-flop phase. The lane parse loop's placement buffers of fanout 77 and 84
-  make its slack depend on the detailed route (clean8: 32 ps slower across the
-  two nets than eco8), and on clean10 the ECO's re-route lost 78 ps there
-  against its estimate. The Vt stage's logic swaps recovered -63.3 to -7.9 ps
-  (253 cells) and its flip-flop swaps -7.9 to +8.0 ps (22 flip-flops).
-  Buffering those nets into trees at placement, or a second copy of the
-  lane's `offset` register, would remove the cause, and neither has been
-  tried.
+- The fclk leg's clock-gate enable misses its setup window by 4.9 ps at SS
+  in four resets of the timed switching run (counted, not a failure of the
+  run's output).
+- Setup at SS in high holds +13.3 ps only after the Vt stage. The lane parse
+  loop's placement buffers of fanout 77 and 84 make its slack depend on the
+  detailed route: the ECO's re-route lost 72 ps there against its estimate,
+  the Vt stage's logic swaps recovered -62.2 to -11.4 ps (244 cells) and its
+  flip-flop swaps -11.4 to +13.0 ps (19 flip-flops). Buffering those nets
+  into trees at placement, or a second copy of the lane's `offset` register,
+  would remove the cause, and neither has been tried.
 - A second ECO round on the ECO's own database stops in `repair_design` with
   RSZ-0074 (a net whose stored global route reaches one of its two pins).
 - The ECO stage's delay-cell step for hold endpoints that the repair leaves
   has acted only in a probe on eco8's database, up to detailed placement
   (`runs/16_clean_rebuild.rst`). No full ECO run has left such an endpoint, so
   no delay cell has been routed or signed off.
-- The timing models' outputs are up to 1.3 ps early against the block,
+- The clock refit times the 40 nets that it changes without wire until the
+  ECO's route, because an estimate of them stops the repair (EST-0104). The
+  repair therefore sees the east taps up to a feed's wire delay early; the
+  extracted figures after the route are the ones that count.
+- The timing models' outputs are up to 1.2 ps early against the block,
   because `write_timing_model` takes the output load as lumped
   (`doc/integration.rst`).
 - The scan chains' lengths follow the trees' sizes: the pclk tree has one
-  chain of 191 flip-flops, the others 1,122 to 1,125.
+  chain of 195 flip-flops, the others 1,122 to 1,128.
 - `make flow-trial-cts` still builds the tree builder's stock tree on a copy of
   the placed database, not the flow's own tree.
