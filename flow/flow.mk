@@ -24,7 +24,7 @@ PLACED_ODB = $(FLOW_BUILD)/results/3_3_place_gp.odb
 
 OPENROAD_FLOW = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: flow-eco flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-final flow-final-from-grt flow-report-placed flow-trial-cts flow-check-clocks flow-check-floorplan flow-ci flow-clean
+.PHONY: flow-eco flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-final flow-final-from-grt flow-report-placed flow-trial-cts flow-check-clocks flow-clock-phase flow-check-floorplan flow-ci flow-clean
 .PHONY: ci-place check-floorplan
 
 # Stages
@@ -186,6 +186,13 @@ flow-check-clocks:
 	  grep '^check_clocks' $(FLOW_BUILD)/logs/check_clocks_$$mode.log; \
 	done; \
 	exit $$failed
+
+# dclk's low phase at every register, by static timing at SS (a measurement; make switching-netlist checks the limit)
+flow-clock-phase:
+	mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	PHASE_DB=$(CLOCK_CHECK_DB) PHASE_SPEF=$(CLOCK_CHECK_SPEF) PHASE_OUT=$(FLOW_BUILD)/reports/clock_phase.txt \
+	  $(OPENROAD_FLOW) -log $(FLOW_BUILD)/logs/clock_phase.log flow/clock_phase.tcl > /dev/null
+	grep '^clock_phase' $(FLOW_BUILD)/logs/clock_phase.log
 
 # Floorplan rules on the placed database (FLOW_DB=... for another one)
 flow-check-floorplan:
