@@ -11,9 +11,12 @@ set block [ord::get_db_block]
 
 # Extracted wires at both corners
 # The final report wrote this SPEF from the same database. It is read before the constraints, so that the port budgets
-# count from the register nearest the extracted mean arrival, as in sign-off.
+# count from the register nearest the extracted mean arrival, as in sign-off. With the clock trunk rule (below), the
+# stage reads the copy of it that flow/trunk_spef.py writes, in which the trunk nets have the spaced wires' estimated
+# parasitics, as the clock refit saw them.
+set eco_spef [expr {[env_var_exists_and_non_empty ECO_SPEF] ? $::env(ECO_SPEF) : "$eco_input/6_final.spef"}]
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $eco_input/6_final.spef
+  log_cmd read_spef -corner $corner $eco_spef
 }
 
 # Constraints
@@ -301,6 +304,39 @@ if {!$repair} {
   # -allow_congestion keeps the router from ripping up routed nets that share a congested tile.
   log_cmd global_route -end_incremental -allow_congestion
   report_slack "after repair (changed nets on global routes)"
+}
+
+# Clock trunk rule
+# The dclk trunk (the clock mux's output net, the root buffer's net, the stops' nets and the side buffers' nets) is
+# routed at the minimum width with 0.072 um to its neighbours on M4 to M7, three times the minimum spacing on M4 and
+# M5 and 2.25 times on M6 and M7; M2 and M3 keep the minimum, since the pins are reached there. On the flow's wires the
+# east stops' nets end with 68 to 87 ps of slew at SS, and a buffer's fall delay exceeds its rise delay by more the
+# slower its input, which shortens dclk's low phase at every register behind them (runs record 21). The wider spacing
+# lowers the nets' coupling capacitance and so their slews. The extraction rules hold one wire width for each layer,
+# so the rule keeps that width: a wider wire would be extracted with the minimum width's resistance and area
+# capacitance. The rule is set after the global route: a net whose rule changes after its global route stops the
+# incremental global router when it rips that route up (GRT-0229, an edge's usage below zero). The nets keep their
+# guides, and the detailed router spaces them. ECO_CLOCK_TRUNK_NETS lists them as patterns of net names.
+if {$repair && [env_var_exists_and_non_empty ECO_CLOCK_TRUNK_NETS]} {
+  create_ndr -name clock_trunk \
+    -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+    -spacing {M2 0.018 M3 0.018 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    foreach pattern $::env(ECO_CLOCK_TRUNK_NETS) {
+      if {[regexp "^(?:$pattern)\$" [$net getName]]} {
+        lappend trunk_nets [$net getName]
+        break
+      }
+    }
+  }
+  foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+  utl::report "ECO: clock trunk rule on [llength $trunk_nets] nets: [join [lsort $trunk_nets] {, }]"
+  if {[llength $trunk_nets] < [llength $::env(ECO_CLOCK_TRUNK_NETS)]} {
+    error "ECO: the clock trunk patterns $::env(ECO_CLOCK_TRUNK_NETS) match only [llength $trunk_nets] nets"
+  }
 }
 
 # Detailed routing

@@ -106,10 +106,31 @@ CLOCK_REFIT_LEG_CELLS ?= BUFx2_ASAP7_75t_SL 22 HB1xp67_ASAP7_75t_SL 30 HB2xp67_A
   HB3xp67_ASAP7_75t_SL 58 HB4xp67_ASAP7_75t_SL 66
 CLOCK_REFIT_PLAN = $(abspath $(ECO_BUILD))/results/clock_refit_plan.tcl
 
+# Clock trunk rule (flow/eco.tcl): the ECO stage routes the dclk trunk nets at the minimum width and three times the
+# minimum spacing. The clock refit and the stage's repair read a copy of the flow's SPEF in which those nets have the
+# spaced wires' estimated parasitics (flow/trunk_spef.py); the side buffers' nets are new in the ECO stage and have no
+# parasitics there. The estimate halves the capacitance: a trial of the rule (runs record 21) extracted the first east
+# stop's net, 87 um on M6 in both routes, at 10.7 fF against 22.2 fF at the minimum spacing, and the same resistance.
+# ECO_CLOCK_TRUNK=0 routes the trunk at the minimum spacing, as the flow does.
+ECO_CLOCK_TRUNK ?= 1
+CLOCK_TRUNK_NETS ?= dclk clock_root_dclk_net clock_stop_dclk_.*_net clock_side_stop_dclk_.*_net
+CLOCK_TRUNK_SPEF_NETS ?= dclk clock_root_dclk_net clock_stop_dclk_.*_net
+CLOCK_TRUNK_RESISTANCE ?= 1.0
+CLOCK_TRUNK_CAPACITANCE ?= 0.5
+ECO_SPEF = $(if $(filter 1,$(ECO_CLOCK_TRUNK)),$(abspath $(ECO_BUILD))/results/clock_trunk.spef,$(abspath $(ECO_INPUT))/6_final.spef)
+
+.PHONY: flow-clock-trunk-spef
+flow-clock-trunk-spef:
+	mkdir -p $(ECO_BUILD)/results
+	if [ "$(ECO_CLOCK_TRUNK)" = 1 ]; then \
+	  python3 flow/trunk_spef.py $(ECO_INPUT)/6_final.spef $(ECO_SPEF) --resistance $(CLOCK_TRUNK_RESISTANCE) \
+	    --capacitance $(CLOCK_TRUNK_CAPACITANCE) $(CLOCK_TRUNK_SPEF_NETS); \
+	fi
+
 .PHONY: flow-clock-refit
 flow-clock-refit:
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs
-	CLOCK_REFIT_PHASE=measure CLOCK_REFIT_DB=$(ECO_INPUT)/6_final.odb CLOCK_REFIT_SPEF=$(ECO_INPUT)/6_final.spef \
+	CLOCK_REFIT_PHASE=measure CLOCK_REFIT_DB=$(ECO_INPUT)/6_final.odb CLOCK_REFIT_SPEF=$(ECO_SPEF) \
 	  CLOCK_REFIT_DATA=$(ECO_BUILD)/results/clock_refit_data.tcl \
 	  $(OPENROAD_FLOW) -log $(ECO_BUILD)/logs/7_clock_refit_measure.log flow/clock_refit.tcl > /dev/null
 	CLOCK_REFIT_PHASE=plan CLOCK_REFIT_DB=$(ECO_INPUT)/6_final.odb CLOCK_REFIT_DATA=$(ECO_BUILD)/results/clock_refit_data.tcl \
@@ -124,8 +145,10 @@ flow-eco:
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	cp -r $(FLOW_BUILD)/objects $(ECO_BUILD)/objects
+	$(MAKE) --no-print-directory flow-clock-trunk-spef
 	if [ "$(ECO_CLOCK_REFIT)" = 1 ]; then $(MAKE) --no-print-directory flow-clock-refit; fi
 	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF=$(ECO_SPEF) ECO_CLOCK_TRUNK_NETS="$(if $(filter 1,$(ECO_CLOCK_TRUNK)),$(CLOCK_TRUNK_NETS))" \
 	  ECO_CLOCK_REFIT_PLAN=$(if $(filter 1,$(ECO_CLOCK_REFIT)),$(CLOCK_REFIT_PLAN)) \
 	  ECO_CLOCK_REFIT_TOLERANCE=$(CLOCK_REFIT_TOLERANCE) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_CELL_SETUP=$(ECO_HOLD_CELL_SETUP) \
