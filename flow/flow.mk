@@ -160,6 +160,7 @@ flow-eco:
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory flow-eco-report
 	$(MAKE) --no-print-directory flow-eco-vt
+	if [ -n "$(ECO_HOLD_SWAPS)" ]; then $(MAKE) --no-print-directory flow-eco-hold; fi
 
 # Setup paths that the route left under the margin get SLVT cells of the same footprint, on the extracted wires.
 # The final report then extracts the result again.
@@ -172,6 +173,17 @@ flow-eco-vt:
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco_vt
 	$(ORFS_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory flow-eco-report
+
+# Hold buffers that get a slower cell of the same footprint on the final database (flow/eco_hold_swap.tcl), as
+# INSTANCE:MASTER:NET (the net on its input). hold13473 starts the path from pix_frame_start to u_output.frame_strobe, which clean12's sign-off
+# run timed at -5.9 ps of hold in shift at FF; HB2xp67 takes about 7 ps longer there than BUFx2, and both routed
+# access points lie on pin shapes that the two cells share (runs record 21).
+ECO_HOLD_SWAPS ?= hold13473:HB2xp67_ASAP7_75t_L:pix_frame_start
+
+.PHONY: flow-eco-hold
+flow-eco-hold:
+	ECO_HOLD_SWAPS="$(ECO_HOLD_SWAPS)" $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold_swap.tcl RUN_LOG_NAME_STEM=7_eco_hold
+	$(ORFS_ECO) do-6_report do-gds
 
 # Slack before and after the ECO in each sign-off mode and corner, from each database's own extracted SPEF
 .PHONY: flow-eco-report
