@@ -220,7 +220,12 @@ are faults found later by simulating the RTL from its ports with legal input.
        falling) and the tree distort the duty cycle of a 1 GHz clock.
      - serious
      - None yet. Traced by stage, half of the distortion is the OR3x4 and
-       the rest the tree's slew term. A NOR3 with an inverter would give
+       the rest the tree's slew term, largest behind the east stops' long
+       nets. The ECO stage spaces the dclk trunk three times the minimum,
+       which sharpens those edges (clean12: 445.9 ps at the shortest of all
+       registers by static timing, against 442.3 ps on clean11); wide
+       wires would do more but are extracted at the minimum width's
+       resistance. A NOR3 with an inverter would give
        484 ps, and no real structure holds 500 ps at every flip-flop and
        both corners, so the miss is listed.
      - ``make switching-netlist`` (SDF at SS and FF, full2 and full4); runs
@@ -289,24 +294,27 @@ are faults found later by simulating the RTL from its ports with legal input.
        (clean10f) passed, setup +8.0 ps at SS. A last phase puts SLVT
        loads of a net over the slew limit back to LVT while setup keeps its
        margin (three cells on clean11, whose sign-off run passed with setup
-       +13.3 ps at SS). The route-dependent parse loop that these stages
-       keep repairing is open (Open work of the README).
-     - runs records 09, 13, 15, 16, 17, 18, 19 and 20; sign-off runs of
-       eco8, clean8w, clean9, clean10, clean10f and clean11
+       +13.3 ps at SS; clean12 passed with +8.4 ps after a hold buffer swap). The route-dependent
+       parse loop that these stages keep repairing is open (Open work of the
+       README).
+     - runs records 09, 13, 15, 16, 17, 18, 19, 20 and 21; sign-off runs of
+       eco8, clean8w, clean9, clean10, clean10f, clean11 and clean12
    * - 28
      - The changed insertion budget does not close: the port net from the
        south edge to the mux at half the core height is at least 91 um and
        costs 59 ps against 30, the stages add to 366 ps against 350, and the
        fclk leg in low and test_clk in shift have no budget of their own.
      - serious
-     - Open. The mux and root move to the clock ports, or the dpll leg's
-       flip-flops get their own branch and one buffered trunk drives the
-       spine on M7; the budget names every leg.
+     - The stages still add up over the budget on the placement estimate,
+       but on the extracted wires the ECO stage's clock refit and its
+       spaced trunk bring every clock under 350 ps (clean12: dclk 325.1 ps
+       in high and 341.4 ps in low, test_clk 345.2 ps). Moving the mux and
+       root to the clock ports, or a buffered trunk on M7, stays open.
      - runs record 10 (f1: 366 ps); runs record 14 (mux at the ports, the
        leg flip-flops on a leaf buffer of their own: 337 ps at the clock-tree
        stage, 360 ps at global route); runs record 20 (taps refitted on the
        extracted wires: dclk 338.4 ps in high, 352.9 ps in low, test_clk
-       358.4 ps)
+       358.4 ps); runs record 21 (clean12); ``make flow-check-clocks``
    * - 29
      - The mux stands 10 um west of column c0, so the east reach (197 to
        230 um) exceeds the west (143 to 177 um), and the east side crosses

@@ -10,22 +10,25 @@ Its behaviour at the ports is in the Finch-DEC interface specification, and its
 clocking and floorplan in the Finch-DEC specification.
 
 Every layout and timing figure below names the run it was measured on. The
-release 1.3 database is clean11, the layout of the RTL of commit ca916d8 that
-the flow, its ECO stage and the Vt stage of commit 1d7aaa9 built from an empty
-build folder. The ECO stage begins with a clock refit, which lines the dclk
-taps and the fclk leg buffer up again on the extracted wires. The outline,
-pins, supply straps, timing figures, scan chains and known limits come from
-clean11, its sign-off run and the views that ``make handoff`` wrote from it.
-A figure from full2 or full3,
-earlier routed runs, says so. ``make handoff-check`` prints the same figures
-for any later run (see Checks of the views).
+release 1.4 database is clean12, the layout of the RTL of commit ca916d8. Its
+flow database is that of clean11, which the flow built from an empty build
+folder, and the ECO, Vt and hold stages of commits ae354e0 and ba9e450
+finished it (runs record 21). The ECO stage begins with a clock refit, which lines the dclk taps and
+the fclk leg buffer up again on the extracted wires. It also routes the dclk
+trunk, the nets that the mux output, the root buffer, the stops and the side
+buffer drive, at the minimum width and 0.072 um from their neighbours on M4 to
+M7, which is three times the minimum spacing on M4 and M5. The outline, pins,
+supply straps, timing figures, scan chains and known limits come from clean12,
+its sign-off run and the views that ``make handoff`` wrote from it. A figure
+from full2 or full3, earlier routed runs, says so. ``make handoff-check``
+prints the same figures for any later run (see Checks of the views).
 
 Outline and pins
 ----------------
 
 The outline is a rectangle with its long side west to east. The abstract in
 the hand-off is the reference for the outline and the pins, and the tables
-below give clean11's figures, read from its hand-off abstract and, for the
+below give clean12's figures, read from its hand-off abstract and, for the
 core, from its sign-off run.
 
 .. table:: Outline
@@ -33,8 +36,8 @@ core, from its sign-off run.
    ===============  ==================  ======  ==========================
    Item             Size (um)           Aspect  Run
    ===============  ==================  ======  ==========================
-   die (LEF SIZE)   377.460 x 186.840   2.02    clean11, measured
-   core             373.140 x 182.520   2.04    clean11, measured
+   die (LEF SIZE)   377.460 x 186.840   2.02    clean12, measured
+   core             373.140 x 182.520   2.04    clean12, measured
    ===============  ==================  ======  ==========================
 
 The specification asks for an aspect of 2:1 to 2.5:1. The eight-row margin on
@@ -47,7 +50,7 @@ in the middle of its edge, facing the logic that uses it, and the clocks enter
 under the dclk mux. Pins on M4 and M5 are 24 nm wide and reach 84 nm into the
 block. The clock pins on M7 are 32 nm wide and 512 nm deep.
 
-.. table:: Pins by edge (run clean11, pin centres in um from the lower left corner of the die)
+.. table:: Pins by edge (run clean12, pin centres in um from the lower left corner of the die)
 
    ======  =====  ================================================  ====  =============================
    Edge    Layer  Ports                                             Pins  Position
@@ -71,7 +74,7 @@ top neither routes nor places over the block. The block's rows end 2.16 um
 Power
 -----
 
-The supply pins VDD and VSS are the block's M9 straps. In clean11 VDD has 17
+The supply pins VDD and VSS are the block's M9 straps. In clean12 VDD has 17
 straps and VSS has 18, 1.6 um wide at a pitch of 21.6 um, running north to
 south from y = 2.151 to 184.689 um. The VSS straps are centred from
 x = 6.16 um to 373.36 um, and each VDD strap stands 3.2 um east of a VSS strap,
@@ -85,7 +88,7 @@ the block and the top grid together, since their drops add. Sign-off analyses
 the block alone, at 0.70 V with every M9 strap as an ideal source, so the top
 grid has what the block leaves of the 3%.
 
-.. table:: Static IR drop of the block (sign-off run of clean11)
+.. table:: Static IR drop of the block (sign-off run of clean12)
 
    ==============================  ===================================================
    Item                            Figure
@@ -94,7 +97,7 @@ grid has what the block leaves of the 3%.
                                    workload's activity
    each 128x64 macro (four)        7.0 mW, the same
    standard cells                  25.1 mW, the workload's activity, cell by cell
-   total                           107.7 mW
+   total                           107.6 mW
    worst drop, VDD                 10.5 mV, 1.50% of 0.70 V, at the coefficient
                                    macro of tile 1
    worst drop, VSS                 10.4 mV, 1.49%, at the same macro
@@ -151,14 +154,14 @@ STATUS.FCLK_LEG reads 1. A read with its address phase at one of the first two
 fclk edges after the release does not count, because the fclk leg is open for
 those two cycles after every AHB reset, whatever LOW_RATE holds.
 
-On clean11's routed netlist at zero delay (``make
+On clean12's routed netlist at zero delay (``make
 switching-netlist-zero-delay``) the live switching simulation made 100
 switches with no dclk phase under 500 ps and output that matched the reference
 model after every switch. With the routed delays (``make switching-netlist``,
 100 switches at SS and 100 at FF) the output again matched after every switch,
 but dclk misses the 500 ps limit in every high-rate cycle, not only at a
-switch. On clean11 its low phase is 470 ps at the mux output and 447 to
-456 ps at the flip-flops at SS (483 and 469 to 475 ps at FF), from duty-cycle
+switch. On clean12 its low phase is 471 ps at the mux output and 453 to
+457 ps at the flip-flops at SS (484 and 473 to 476 ps at FF), from duty-cycle
 distortion of the 1 GHz path through the mux and the tree. No phase around a
 switch was shorter than these (see Known limits).
 
@@ -181,24 +184,25 @@ the registers of that clock only. dclk is generated inside the block and no
 functional port is timed on it, so its registers count under neither dpll_clk
 nor fclk, and the dpll_clk figure covers only the dclk mux's flip-flops on that
 clock. The specification's limit is 350 ps for each clock, for dclk counted
-from the source ports through the mux. On clean11 dclk misses it in low rate
-and test_clk in shift, while dclk in high rate, fclk and pclk meet it (see
-Known limits).
+from the source ports through the mux. On clean12 every clock meets it.
+``make flow-check-clocks`` gives 325.1 ps for dclk in high rate, 341.4 ps in
+low rate, 345.2 ps for test_clk in shift, 291.8 ps for fclk and 265.8 ps for
+pclk at SS.
 
-.. table:: Clock-tree paths of the models, rising edge (run clean11, ps)
+.. table:: Clock-tree paths of the models, rising edge (run clean12, ps)
 
    ==========  ===============  ===============
    Port        SS, min to max   FF, min to max
    ==========  ===============  ===============
-   fclk        228 to 272       148 to 192
+   fclk        228 to 273       148 to 192
    pclk        226 to 248       160 to 177
    dpll_clk    56 to 60         41 to 43
    ==========  ===============  ===============
 
 The high-rate and low-rate models give the same paths. The models leave out
 on-chip variation and the part of each port wire that the top's own driver
-takes (see Hand-off views), so the longest fclk path at SS, 272 ps, lies 19 ps
-below the 291.3 ps that ``make flow-check-clocks`` measures with the sign-off
+takes (see Hand-off views), so the longest fclk path at SS, 273 ps, lies 19 ps
+below the 291.8 ps that ``make flow-check-clocks`` measures with the sign-off
 derates and driver.
 
 Resets
@@ -268,18 +272,18 @@ domain's registers, not at the clock port. Sign-off takes as reference, at each
 corner, the register whose clock arrives nearest its domain's mean, and the
 hand-off constraints name the same register for each mode and corner.
 
-.. table:: Reference registers of the port budgets (hand-off constraints of clean11; the domain's mean clock arrival in the sign-off run, ps)
+.. table:: Reference registers of the port budgets (hand-off constraints of clean12; the domain's mean clock arrival in the sign-off run, ps)
 
    ========  ============================================================  =====  =====
    Clock     Register (clock pin), SS / FF                                 SS     FF
    ========  ============================================================  =====  =====
-   fclk      ``u_in_fifo.memory[7][4]`` / ``u_in_fifo.memory[7][15]``      253.6  181.3
-   pclk      ``u_output.slot_left[4]`` / ``u_output.slot_active``          245.0  173.4
-   dclk      ``u_out_fifo.memory[11][51]`` /                               293.1  196.5
-             ``g_tile[2].u_tile.u_pipe.blue_delay[1][117]`` (high rate)
-   dclk      the same registers (low rate)                                 306.5  206.1
-   test_clk  ``u_out_fifo.memory[2][22]`` /                                310.3  209.0
-             ``g_tile[0].u_tile.g_lane[0].u_lane.load_block[153]``
+   fclk      ``u_in_fifo.memory[6][23]`` / ``u_in_fifo.memory[3][59]``     254.0  181.6
+   pclk      ``u_output.slot_active`` at both corners                      245.0  173.4
+   dclk      ``g_tile[0].u_tile.u_pipe.level3_before[13]`` /               278.6  188.0
+             ``u_out_fifo.memory[1][26]`` (high rate)
+   dclk      the same registers (low rate)                                 293.8  198.6
+   test_clk  ``g_tile[0].u_tile.u_pipe.alpha_store[7][2]`` /               295.8  200.6
+             ``u_line_buffer.macro_write_data[0][98]``
    ========  ============================================================  =====  =====
 
 Each register is the one whose clock arrives nearest the mean of its domain.
@@ -294,7 +298,7 @@ The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every stage
 inverts, because the kit's scan flip-flop has only an inverted output, so a
 chain of odd length delivers its bits inverted.
 
-.. table:: Scan chains (run clean11)
+.. table:: Scan chains (run clean12)
 
    ==============================  =========  ===========================
    Chains                          Tree       Length (flip-flops)
@@ -306,7 +310,7 @@ chain of odd length delivers its bits inverted.
 
 The chain list in the hand-off gives each chain's length, first and last
 flip-flop, 17,043 flip-flops in all. A load therefore takes 1,128 shift cycles,
-11.28 us at 100 MHz. On clean11's routed netlist ``make scan-flush`` shifted
+11.28 us at 100 MHz. On clean12's routed netlist ``make scan-flush`` shifted
 through all 16 chains in 1,288 cycles, and every chain delivered its measured
 length with no bit wrong.
 
@@ -445,11 +449,11 @@ The ports that no register uses or drives (``ahb_haddr[1:0]``,
 ``ahb_hrdata[31:16]``, ``ahb_hreadyout`` and ``ahb_hresp``) have no arcs in the
 models, and the check requires that the block has no path there either.
 
-For release 1.3 ``make handoff`` wrote clean11's views from its final
-database, and ``make handoff-check`` ran on them against clean11's sign-off
+For release 1.4 ``make handoff`` wrote clean12's views from its final
+database, and ``make handoff-check`` ran on them against clean12's sign-off
 run. The check gave these results.
 
-.. table:: Checks of clean11's views
+.. table:: Checks of clean12's views
 
    =========  ============================================================  =======
    View       Result                                                        Verdict
@@ -460,15 +464,15 @@ run. The check gave these results.
    GDS        outline (0, 0) to (377.460, 186.840) equal to the LEF box,    pass
               every layer inside it, 263 of 263 pins labelled inside their
               LEF shape
-   timing     all twelve worst slacks equal to those of clean11's           pass
-              sign-off run, among them setup +13.3 ps in high at SS and
-              hold +1.1 ps in shift at FF
-   models     every input within 0.05 ps and every output 0.2 to 1.2 ps     pass
+   timing     all twelve worst slacks equal to those of clean12's           pass
+              sign-off run, among them setup +8.4 ps in high at SS and
+              hold +1.4 ps in shift at FF
+   models     every input within 0.05 ps and every output 0.2 to 1.4 ps     pass
               early, at both corners in both modes, with no figure over
               the 5 ps tolerance
    =========  ============================================================  =======
 
-.. table:: Model minus block, high rate, range over the ports of each group, in ps (run clean11, low rate gives the same differences)
+.. table:: Model minus block, high rate, range over the ports of each group, in ps (run clean12, low rate gives the same differences)
 
    ========================  ================  ============  ============
    Ports                     Figure            SS            FF
@@ -477,21 +481,21 @@ run. The check gave these results.
    ``strm_ready``            arrival, late     -0.7          -0.7
    ``strm_ready``            arrival, early    -0.6          -0.6
    north inputs (30)         required          0.0           0.0
-   ``ahb_hrdata`` (16)       arrival, late     -1.2 to -0.5  -1.2 to -0.5
-   ``ahb_hrdata`` (16)       arrival, early    -1.1 to -0.4  -1.1 to -0.5
+   ``ahb_hrdata`` (16)       arrival, late     -1.4 to -0.5  -1.3 to -0.5
+   ``ahb_hrdata`` (16)       arrival, early    -1.1 to -0.4  -1.0 to -0.5
    east inputs (2)           required          0.0           0.0
    east outputs (65)         arrival, late     -0.8 to -0.2  -0.7 to -0.2
    east outputs (65)         arrival, early    -0.7 to -0.2  -0.8 to -0.2
    ========================  ================  ============  ============
 
-The outputs are early at worst on ``ahb_hrdata[1]``, by 1.2 ps at SS and FF.
-The tool takes the output buffer's dependence on its load from the buffer's
-Liberty table, as a lumped load, and so leaves out part of the delay of the
-wire from that buffer to the pin, which grows with the top's load. The models
-are therefore up to 1.2 ps optimistic for setup after the outputs and as much
-pessimistic for hold. Against the block with its sign-off derates the models
-differ by 11 to 32 ps, which is the 5% on-chip variation that they leave to
-the top.
+The outputs are early at worst on ``ahb_hrdata[9]``, by 1.4 ps at SS and
+1.3 ps at FF. The tool takes the output buffer's dependence on its load from
+the buffer's Liberty table, as a lumped load, and so leaves out part of the
+delay of the wire from that buffer to the pin, which grows with the top's
+load. The models are therefore up to 1.4 ps optimistic for setup after the
+outputs and as much pessimistic for hold. Against the block with its sign-off
+derates the models differ by 11 to 32 ps, which is the 5% on-chip variation
+that they leave to the top.
 
 The models' port wires carry the block's own delay and slew (see Hand-off
 views), because a transition set at each input pin in place of the sign-off
@@ -537,45 +541,42 @@ set. Each stop was seen once on full3, with the calculator set back to
 Known limits and open items
 ---------------------------
 
-clean11's sign-off run passes, but the block does not yet meet its whole
-specification. The rows below are what
-sign-off and the project's own checks still find, from clean11 unless the row
-says otherwise. The models and the SDC carry the timing as it is, so the clock
-figures show at the top too.
+clean12's sign-off run passes, but the block does not yet meet its whole
+specification. The rows below are what sign-off and the
+project's own checks still find, from clean12 unless the row says otherwise.
+The models and the SDC carry the timing as it is, so the clock figures show at
+the top too.
 
 .. table:: Known limits
 
    ====================================  ======================================================  ===================
    Item                                  Figure                                                  Run
    ====================================  ======================================================  ===================
-   insertion delay (limit 350 ps)        dclk 352.9 ps in low and test_clk 358.4 ps, while       clean11
-                                         dclk in high (338.4 ps), fclk (291.3 ps) and pclk
-                                         (265.9 ps) meet it
-   skew (limit 80 ps)                    dclk 97.1 ps (99.2 ps in low) and test_clk 102.9 ps,    clean11
-                                         while fclk (69.9 ps) and pclk (46.3 ps) meet it
-   live switching, routed delays         dclk low phase of 447 ps at SS and 469 ps at FF at the  clean11
-                                         flip-flops in every high-rate cycle (470 and 483 ps at
+   skew (limit 80 ps)                    dclk 88.6 ps (90.9 ps in low) and test_clk 92.9 ps,     clean12
+                                         while fclk (69.9 ps) and pclk (46.0 ps) meet it
+   live switching, routed delays         dclk low phase of 453 ps at SS and 473 ps at FF at the  clean12
+                                         flip-flops in every high-rate cycle (471 and 484 ps at
                                          the mux output), against 500 ps. 100 switches a
                                          corner, with 112 frames compared and no mismatch
-   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  clean11
+   four-state netlist simulation         passes three starts. With dpll_clk stopped high, which  clean12
                                          the specification excludes, ``strm_ready`` reads
                                          unknown from 495.118 ns
-   hold at FF, smallest slack            +5.4 ps in high and low, inside the block, and +1.1 ps  sign-off of
-                                         in shift from ``pix_frame_start``; the top's own wires  clean11
-                                         on the block's ports count against the models' early
-                                         figures
+   hold at FF, smallest slack            +2.4 ps in high and low, into the write data of tile    sign-off of
+                                         1's coefficient macro, and +1.4 ps in shift from        clean12
+                                         ``pix_line_start``; the top's own wires on the block's
+                                         ports count against the models' early figures
    SRAM views                            typical only, standing in at SS and FF                  every run
-   timing models, outputs                up to 1.2 ps early against the block (ahb_hrdata[1]),   hand-off of
-                                         because the output tables take the load as lumped       clean11
+   timing models, outputs                up to 1.4 ps early against the block (ahb_hrdata[9]),   hand-off of
+                                         because the output tables take the load as lumped       clean12
    timing models                         no on-chip variation, scalar setup and hold checks,     hand-off of
-                                         port wires fitted to the sign-off driver                clean11
+                                         port wires fitted to the sign-off driver                clean12
    ====================================  ======================================================  ===================
 
-In clean11's sign-off run setup at SS has +13.3 ps of slack in high, hold in
-shift at SS +15.9 ps, the worst slew is 319.7 ps at FF against 320 ps, and the
-clock-pin slew passes (48.0 ps at TT against 60 ps). The dclk port registers
-lie within 24.5 ps of their clock's mean arrival against the limit of 50 ps
-(31.2 ps over every clock), the die aspect is 2.02, and the hand-off carries
+In clean12's sign-off run setup at SS has +8.4 ps of slack in high, hold in
+shift at SS +28.8 ps, the worst slew is 296.4 ps at SS against 320 ps, and the
+clock-pin slew passes (48.3 ps at TT against 60 ps). The dclk port registers
+lie within 20.1 ps of their clock's mean arrival against the limit of 50 ps
+(26.0 ps over every clock), the die aspect is 2.02, and the hand-off carries
 the switching result.
 
 Every figure that rests on the typical-only SRAM view is an estimate: the

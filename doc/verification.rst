@@ -215,7 +215,7 @@ the netlist uses Verilator, because Icarus would take more than an hour for it.
                    high, and low rate. Each output is checked at both edges of
                    every cycle for 8 us.
    Netlist runs    The same two testbenches on the routed netlist. The switching       ``make
-                   bench reads dclk at the output pin of ``u_clock_mux.u_dclk_or``,     switching-netlist``,
+                   bench reads dclk at the output pin of ``u_clock_mux.u_dclk_or``,    switching-netlist``,
                    which keeps its name through the flow, and the four-state bench     ``make
                    leaves out ``scan_out``, which in a stitched netlist is the last    four-state-netlist``
                    flip-flop of a chain and is read only in scan shift.
@@ -252,17 +252,17 @@ measured.
    Switching    netlist after global route    PASS: 100 switches, shortest dclk phase 500 ps over
                 (route-1)                     339,162 phases, 108 frames checked; 254 us simulated
                                               in 890 s after a build of 1,348 s
-   Switching    final netlist of clean11      PASS: 100 switches, shortest dclk phase 500 ps over
+   Switching    final netlist of clean12      PASS: 100 switches, shortest dclk phase 500 ps over
                                               339,162 phases, 108 frames checked; 254 us simulated
-                                              in 1,071 s after a build of 1,850 s
+                                              in 1,074 s after a build of 2,184 s
    Four-state   RTL                           PASS in all four starts, 7 to 13 s together
-   Four-state   final netlist of clean11      PASS in three starts, FAIL with dpll_clk stopped
+   Four-state   final netlist of clean12      PASS in three starts, FAIL with dpll_clk stopped
                                               high (see Four-state check)
-   Scan flush   final netlist of clean11      PASS: 16 chains of 195 to 1,128 flip-flops,
+   Scan flush   final netlist of clean12      PASS: 16 chains of 195 to 1,128 flip-flops,
                                               17,043 in all, 1,288 shift cycles
    ===========  ============================  =====================================================
 
-The final netlist of clean11 (release 1.3) is the ``6_final.v`` that the ECO
+The final netlist of clean12 (release 1.4) is the ``6_final.v`` that the ECO
 and Vt stages write, and the row after global route is from run route-1.
 
 The four-state check is described in its own section below.
@@ -340,16 +340,16 @@ kinds of delay are inertial, as in the annotated case, so a pulse shorter than
 a gate's delay is filtered at that gate. Escaped names lose their dots and
 brackets (``u_clock_mux__u_dclk_or``), and the script stops if two names meet.
 
-.. table:: Annotation of the timed run of clean11 (SS and FF alike)
+.. table:: Annotation of the timed run of clean12 (SS and FF alike)
 
    =================================  ===========  ==========================================
    SDF content                        Entries      In the simulation
    =================================  ===========  ==========================================
-   INTERCONNECT to cell and macro     203,369      delayed assignment at each load pin
+   INTERCONNECT to cell and macro     203,355      delayed assignment at each load pin
    pins
    INTERCONNECT to output ports       116          not annotated, zero delay (the testbench
                                                    samples outputs half a pclk period later)
-   IOPATH                             144,307      path parameters, 147,169 paths
+   IOPATH                             144,293      path parameters, 147,155 paths
    IOPATH with COND                   139,160      merged into the path, the largest (SS) or
                                                    smallest (FF) delay of the conditions
    of the IOPATH, macro read bits     2,304        one clock-to-output path for each bus,
@@ -390,27 +390,27 @@ still records how far it got. The result of both corners is written to
 phase of every measured pin, frames compared, mismatches, the leg gates'
 margins, and what was annotated).
 
-.. table:: Timed runs of clean11's final netlist, release 1.3 (100 switches in four parts, seeds 1 to 4)
+.. table:: Timed runs of clean12's final netlist, release 1.4 (100 switches in four parts, seeds 1 to 4)
 
    ======================================  ===============  ===============
    Pin or figure                           SS               FF
    ======================================  ===============  ===============
-   dclk at ``u_dclk_or/Y``, high / low     530 / 470 ps     517 / 483 ps
-   northwest flip-flop                     544 / 456 ps     526 / 474 ps
-   northeast flip-flop                     547 / 453 ps     528 / 472 ps
-   southwest flip-flop                     546 / 454 ps     525 / 475 ps
-   southeast flip-flop                     553 / 447 ps     531 / 469 ps
+   dclk at ``u_dclk_or/Y``, high / low     529 / 471 ps     516 / 484 ps
+   northwest flip-flop                     545 / 455 ps     525 / 475 ps
+   northeast flip-flop                     543 / 457 ps     525 / 475 ps
+   southwest flip-flop                     543 / 457 ps     524 / 476 ps
+   southeast flip-flop                     547 / 453 ps     527 / 473 ps
    fclk leg at ``u_fclk_gate/CLK``         1,001 / 999 ps   1,000 / 1,000
                                                             ps
-   dpll leg at ``u_dpll_gate/CLK``         501 / 499 ps     502 / 498 ps
-   ``u_fclk_gate`` ENA setup / hold        -4.9 / 234.9 ps  1.2 / 120.4 ps
+   dpll leg at ``u_dpll_gate/CLK``         500 / 500 ps     501 / 499 ps
+   ``u_fclk_gate`` ENA setup / hold        -4.1 / 230.1 ps  2.1 / 116.3 ps
    margin                                  (4 misses, in
                                            resets)
-   ``u_dpll_gate`` ENA setup / hold        242.7 / 108.3    69.8 / 62.5 ps
+   ``u_dpll_gate`` ENA setup / hold        242.7 / 108.3    68.8 / 61.5 ps
    margin                                  ps
    Switches                                100              100
    Frames compared, mismatches             112, 0           112, 0
-   Run time of the four parts              3,143 s          3,399 s
+   Run time of the four parts              4,062 s          4,238 s
    Result                                  FAIL             FAIL
    ======================================  ===============  ===============
 
@@ -425,23 +425,24 @@ specification states it holds in zero-delay simulation only. Within the
 switches and resets no phase was shorter than the steady-state phases above,
 the leg gates met their enable limits outside resets, and every compared frame
 matched the reference model. At SS four resets cleared the fclk leg's enable
-up to 4.9 ps inside its setup window. The testbench counts such misses in
+up to 4.1 ps inside its setup window. The testbench counts such misses in
 resets without failing, because a reset clears the enable asynchronously, and
 every frame after those resets matched the model.
 
-The four parts of a corner ran side by side at one thread each, and each part
-simulated 67 to 69 us. The preparation (SDF, clock pins, netlist copy) took
-64 s and the compile 26 to 32 s. The time limit of a part (``SWITCH_LIMIT``,
-5,400 s) stops it, and the result then gives the switches reached.
+On clean12 the four parts of a corner ran side by side at one thread each,
+and each part simulated 67 to 69 us. The preparation (SDF, clock pins,
+netlist copy) took 67 to 68 s a corner and the compile 28 to 30 s. The time limit
+of a part (``SWITCH_LIMIT``, 5,400 s) stops it, and the result then gives the
+switches reached.
 
-The measurement was seen to fail on a bad input on the timed SS netlist: with
-``+cut_handshake`` the testbench forces the D input of the fclk leg's enable
-flip-flop to the synchronized rate select alone, so that the fclk leg opens
-without waiting for the dpll leg to close. With seed 3 the switch to low rate
-then gave a dclk low phase of 400 ps at the mux output and 376 to 384 ps at
-the quarter flip-flops, against 470 and 446 to 454 ps without the force.
+The measurement was seen to fail on a bad input on full2's timed SS netlist.
+With ``+cut_handshake`` the testbench forces the D input of the fclk leg's
+enable flip-flop to the synchronized rate select alone, so that the fclk leg
+opens without waiting for the dpll leg to close. With seed 3 the switch to low
+rate then gave a dclk low phase of 400 ps at the mux output and 376 to 384 ps
+at the quarter flip-flops, against 470 and 446 to 454 ps without the force.
 
-At zero delay the RTL and the final netlist of clean11 pass, with no phase
+At zero delay the RTL and the final netlist of clean12 pass, with no phase
 shorter than 500 ps (see Project checks).
 
 Four-state check
@@ -546,14 +547,15 @@ Results
    Design                normal             dpll_stopped_low   dpll_stopped_high  low_rate
    ====================  =================  =================  =================  =================
    RTL                   PASS, 3 s          PASS, 1 s          PASS, 2 s          PASS, 2 s
-   clean11, final        PASS, 310 s        PASS, 170 s        FAIL, 17 s         PASS, 162 s
+   clean12, final        PASS, 272 s        PASS, 186 s        FAIL, 27 s         PASS, 148 s
    netlist
    ====================  =================  =================  =================  =================
 
-The netlist row is for the final netlist of clean11 (release 1.3), in which the split covers 569 flip-flops with 15,646 copied gates. Run
-times depend on the load of the machine. Every passing start made 7,992 fclk
-checks and delivered 128 exact pixel pairs, with 9,505 pclk checks at high rate
-and 4,751 or 4,752 at low rate. Without the split the synthesized and final
+The netlist row is for the final netlist of clean12 (release 1.4), in which
+the split covers 569 flip-flops with 15,656 copied gates. Run times depend on
+the load of the machine. Every passing start made 7,992 fclk checks and
+delivered 128 exact pixel pairs, with 9,505 pclk checks at high rate and
+4,751 or 4,752 at low rate. Without the split the synthesized and final
 netlists of full2 failed in all four starts, with ``pix_data`` unknown from
 2,161.135 ns (normal), 4,594.853 ns (dpll_stopped_low) and 4,209.080 ns
 (low_rate).
@@ -563,12 +565,12 @@ With dpll_clk held high from power-up, the latch of the dpll leg's clock gate
 (``u_clock_mux.u_dpll_gate``) never opens and stays unknown, so dclk is unknown
 in every low phase of the fclk leg. The kit's flip-flops turn unknown on such an
 edge. The input FIFO's write-side acknowledge then never becomes known, and
-``strm_ready`` reads unknown from 495.118 ns (fclk edge 248), when the decoder
-is enabled. This unknown is real. The latch powers up at 0 or 1, and at 1 it
-would hold dclk high. The RTL passes this start only because an RTL
-``always_ff`` takes a change from X to 1 as a clock edge. The specification
-requires the display PLL to hold its output low while it is powered down, so
-this start lies outside it, and the miss stays listed.
+on clean12's final netlist ``strm_ready`` reads unknown from 495.118 ns (fclk
+edge 248), when the decoder is enabled. This unknown is real. The latch powers
+up at 0 or 1, and at 1 it would hold dclk high. The RTL passes this start
+only because an RTL ``always_ff`` takes a change from X to 1 as a clock edge.
+The specification requires the display PLL to hold its output low while it is
+powered down, so this start lies outside it, and the miss stays listed.
 
 The check was seen to fail on bad inputs:
 

@@ -21,7 +21,9 @@ mends three output and flush faults that directed tests show (design review
 rows 33 to 35); clean10 was built from it (record 18), clean10f, release
 1.2, is clean10 after a Vt stage that also swaps flip-flops (record 19), and
 clean11, release 1.3, is the same flow database after an ECO stage that first
-lines up the clock taps again on the extracted wires (record 20).
+lines up the clock taps again on the extracted wires (record 20), and clean12,
+release 1.4, the same again with the dclk trunk routed at three times the
+minimum spacing (record 21).
 
 .. list-table:: Run table
    :header-rows: 1
@@ -254,6 +256,24 @@ lines up the clock taps again on the extracted wires (record 20).
      - 0
      - 11,988
      - `Clock refit in the ECO stage: clean11 <20_clock_refit.rst>`_
+   * - wide-1
+     - ``make flow-eco FLOW_THREADS=6`` on clean10's flow database with the dclk trunk at 0.12 and 0.16 um (``runs/patches/21_clock_trunk_rule.patch``), killed in its Vt stage; the extraction gives wide wires the minimum width's resistance, so not signed off
+     - not timed after the ECO's route
+     - -
+     - -
+     - 0 (flow's global route)
+     - 0 router violations
+     - not read
+     - `Spaced dclk trunk in the ECO stage: clean12 <21_clock_trunk.rst>`_
+   * - clean12
+     - ``make flow-eco FLOW_THREADS=6`` at commit ae354e0 on clean10's flow database (the clock refit and the dclk trunk at three times the minimum spacing); a first sign-off run failed hold by 5.9 ps in shift at FF on one input path, so ``make flow-eco-hold`` (commit ba9e450) swapped its hold buffer on a copy; sign-off run with ``--record`` (28 checks passed), every project check; release 1.4
+     - high +8.4, low +260.1, shift +762.5
+     - 0
+     - +2.4 at FF in high and low, +1.4 in shift; +28.8 at SS
+     - 0 (flow's global route)
+     - 0
+     - 11,987
+     - `Spaced dclk trunk in the ECO stage: clean12 <21_clock_trunk.rst>`_
    * - full3
      - ``make signoff`` from a clean checkout (new outline, old tree; detailed route restarted after the first was killed for memory), sign-off run
      - high +5.3, low +158.2, shift +781.2
